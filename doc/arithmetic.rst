@@ -41,8 +41,9 @@ magnitude of S stays below 128 x 225 x 2^28, under 2^43. The score is
     s = mul(I(S), scale32)
 
 where I(S) is S 2^-18 rounded to FP32, and scale32 is the header's BF16
-scale with 16 zero bits appended (exponent 255 replaced by the largest
-finite value, exponent 0 read as zero).
+scale with 16 zero bits appended. A scale with exponent field 255 is first
+replaced by the largest finite BF16 value of its sign (``0x7F7F`` or
+``0xFF7F``), and exponent field 0 reads as zero.
 
 3 Exponential
 =============
