@@ -1,0 +1,275 @@
+.. ===========================================================================
+.. specification.rst : Morioka-ASU block specification
+.. ===========================================================================
+
+=============================
+Morioka-ASU Specification
+=============================
+
+Morioka-ASU is an attention softmax unit for one HBM4 pseudo-channel on the
+logic base die of a processing-in-memory stack. A request brings one query of
+head dimension hd (64 or 128). Keys and values are read as FP8 E4M3 columns
+from the channel's four bank groups, and the block returns
+softmax(scale q K^T) V as rows of BF16. The base die carries 64 copies, one
+per pseudo-channel.
+
+The block is four identical hardened partitions around a spine, with one
+clock of 1.0 GHz, in ASAP7. Each partition serves one bank group and keeps a
+partial result for each open request. The spine parses the request packets,
+distributes read data and commands, and merges the four partials into the
+result. The ports, formats and transfer rules are in ``doc/interface.rst``,
+and every arithmetic step is defined to the bit in ``doc/arithmetic.rst``.
+
+1 Organization
+==============
+
+The levels and instances are listed below.
+
+====================  ==================  ====================================
+Instance              Module              Contents
+====================  ==================  ====================================
+(top)                 ``asu_top``         Four partitions and the spine
+``u_spine``           ``asu_spine``       Pin registers, packet parser, slot
+                                          table, command distribution, skid
+                                          buffers, merge, result output,
+                                          error merge. Flat in the top.
+``u_partition0``      ``asu_partition``   Bank group 0, south-west, R0
+``u_partition1``      ``asu_partition``   Bank group 1, north-west, R0
+``u_partition2``      ``asu_partition``   Bank group 2, south-east, MY
+``u_partition3``      ``asu_partition``   Bank group 3, north-east, MY
+====================  ==================  ====================================
+
+Each partition contains the units below. The sizing parameter
+``VALUE_LANES`` is 2, 4 or 8, and any other value stops elaboration.
+
+=================  ========================================================
+Unit               Function
+=================  ========================================================
+``asu_ingress``    Input beat checks, slot table, key unpacking to 16
+                   elements a cycle, and the value beat buffer
+``asu_score``      16 E4M3 products a cycle, a 44-bit fixed-point sum over
+                   the row, conversion to FP32 and scaling
+``asu_softmax``    Running maximum and sum of each slot, block maximum,
+                   weights p and rescale factor alpha
+``asu_value``      ``VALUE_LANES`` FP32 lanes with the accumulator
+                   read-modify-write, and the drain of a finished slot
+``asu_query_ram``  Two fakeregfile_64x64 macros for the queries
+``asu_accum_ram``  Four fakeregfile_128x64 macros for the partials
+=================  ========================================================
+
+2 Operation
+===========
+
+2.1 Requests and slots
+----------------------
+
+A request is a header packet and hd/8 query packets on ``pkt``. The header
+names one of eight slots, a generation bit, the head dimension, the number
+of 16-key blocks per bank group, the valid keys of the last block group and
+the score scale. A slot is the context of one request, kept under one number
+by the spine and all four partitions. It is busy from the header until the
+last result row has been transferred, and a header that names a busy slot
+waits.
+
+When the parser takes a header, the spine sends a setup command to each
+partition with that partition's own count of valid rows in the last block.
+The query packets follow as query word commands to all four partitions. The
+sender may start the read beats 16 cycles after the last query packet.
+
+2.2 Read stream
+---------------
+
+Each bank group sends whole blocks. A block is 16 key rows and then the 16
+value rows of the same keys, hd/32 beats a row. At the fastest legal pacing
+a key beat comes every 2 cycles and a value beat every 32 / ``VALUE_LANES``
+cycles, so a block at hd = 128 and four lanes takes 63 x 2 + 2 + 63 x 8 + 2
+= 634 cycles from its first beat to the next block's first beat. Beats
+can't be refused, so the sender's pacing sets the throughput, and the block
+must keep up with it and return each request before the slots run out.
+
+2.3 Partition pipeline
+----------------------
+
+The ingress checks each beat's tag against its slot table (section 5 of
+``doc/interface.rst``). Key beats are split into two groups of 16 elements,
+which the score unit multiplies with the query group read from the query
+memory in the same cycle. The score unit adds the row's hd/16 groups
+exactly, converts the sum to FP32 and scales it, so a row's score appears
+once every hd/16 cycles.
+
+The softmax unit collects a block's 16 scores. At the last row it forms the
+new maximum, the rescale factor alpha and the weights p of all 16 rows, with
++0 for padding rows, and updates the running sum. A block's weights exist
+only after its last score, so value beats that arrive before then wait in
+the value beat buffer. The value lanes then accumulate p x v into the
+accumulator memory, scaling the stored value by alpha at the first row of
+each block that reaches a word, and selecting zero at the first row of the
+request.
+
+The accumulator read-modify-write takes at most 15 cycles from the read to
+the write, because at hd = 64 and eight lanes a word comes round again 16
+cycles after it was read. No bypass or stall is needed.
+
+2.4 Merge and result
+--------------------
+
+When a partition has accumulated the last value row of a request, it reports
+done with the request's error flag. Once all four have reported, the spine
+sends a drain command to all four, and each returns its partial on ``pt``:
+m_p and l_p and then hd/2 words of two FP32 elements. Each stream enters a
+four-entry buffer in the spine. The merge takes a beat only when all four
+buffers hold one, forms the merge factors once, then combines one element a
+cycle, rounds to BF16 and packs eight elements into each row. A request at
+hd = 128 returns 16 rows in about 130 cycles.
+
+3 Memories
+==========
+
+Each partition holds six two-port macros, 24 in the design. The macros have
+typical-corner Liberty only, so they are timed with a 10% derate and every
+figure that rests on them is an estimate.
+
+=====================  =====  ========  ====================================
+Macro                  Count  Words x   Use
+                              bits
+=====================  =====  ========  ====================================
+fakeregfile_64x64      2      64 x 64   Query. Address {slot, k}, eight
+                                        E4M3 a word. Both are read together
+                                        for 16 elements.
+fakeregfile_128x64     4      128 x 64  Accumulator. Address {slot, word},
+                                        two FP32 a word.
+=====================  =====  ========  ====================================
+
+Element d of a slot lies in accumulator macro d mod 4, word d/8, half
+(d/4) mod 2. At hd = 64 the odd rows use words 8 to 15. Eight slots at hd =
+128 fill both memories exactly. Each macro sits behind a wrapper module
+(``asu_query_ram``, ``asu_accum_ram``), and the project's own behavioural
+models in ``rtl/models/`` carry the LEF's pins.
+
+The drain shares the accumulator read port with the lanes. At two and four
+lanes a lane reads each word once for both of its elements, which leaves
+every other read cycle free, and the drain reads in those cycles. At eight
+lanes the lanes read in every cycle of a value beat, so each partition keeps
+a drain buffer of one whole partial.
+
+4 Clocks, reset and scan
+========================
+
+4.1 Clock
+---------
+
+``clk`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``. A scripted
+H-tree on M7, with short M6 arms, carries it from the pin on the south edge
+to one tap at each partition's clock pin. The feed runs north on the spine
+axis to the root at the centre of the four taps. The tree is symmetric in
+wire length, layer and buffer size, so that the four tap arrivals stay
+within 15 ps. The spine's registers hang from the tree's two branch points
+through trees whose insertion delay matches the partitions' own, and the
+spine registers that launch into a partition branch from that partition's
+arm.
+
+The clock budgets are listed below.
+
+==================================  ===========  =========
+Item                                Limit        Plan
+==================================  ===========  =========
+Tap arrival spread                  15 ps        0 by symmetry
+Insertion delay, pin to any sink    590 ps       370 ps
+Skew through the hierarchy          100 ps
+Port to taps                                     120 ps
+Tap to partition registers                       250 ps
+==================================  ===========  =========
+
+4.2 Clock gating
+----------------
+
+Wide register groups that load rarely sit behind ``asu_clock_gate``, a
+wrapper around the kit's ICGx1 cell, whose test enable is ``scan_en``.
+
+4.3 Reset
+---------
+
+``rst_n`` is synchronous and active low. It is registered at the pin, again
+before each partition, and once more inside the partition, which is the same
+depth as the read data path, so a beat at the pins in a cycle with ``rst_n``
+low meets the reset in its partition. Control registers (valid bits,
+counters and state) are reset, and data registers are not. The minimum
+length of 4 cycles covers the three register stages of the reset path and
+one cycle in which every control register is held. ``pkt_ready`` rises 4
+cycles after the reset ends, when every part has left reset.
+
+4.4 Scan
+--------
+
+Every flip-flop is a scan flip-flop. The chains are stitched by location
+after placement, eight in each partition and eight in the spine, 40 at the
+top. ``scan_en`` is 0 in ``func`` and 1 in ``shift`` by case analysis on the
+port, and it is never registered.
+
+5 Timing budgets
+================
+
+Sign-off is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
+5% OCV on cells and nets, 10% on the macros, 30 ps of setup and 8 ps of hold
+uncertainty. Port budgets count from the mean clock arrival at the
+registers.
+
+===========================  ===========  =========================
+Interface                    Budget       Remaining in the block
+===========================  ===========  =========================
+Read data inputs             350 ps       620 ps to the pin register
+Packet inputs, ``res_ready``  450 ps       520 ps
+``rst_n``                    450 ps       520 ps
+Result and error outputs     500 ps       470 ps from the register
+Partition inputs             300 ps       670 ps
+Partition outputs            400 ps       570 ps
+Scan ports in ``shift``      3.0 ns       6.97 ns
+===========================  ===========  =========================
+
+Every top port is registered next to its pin, and every partition port on
+both sides of the boundary, so each budget covers one wire and at most a few
+buffers.
+
+6 Floorplan
+===========
+
+The top is an L-shaped die. The channel's command and address block takes
+the north-east corner, a quarter of the width by a third of the height. The
+partitions stand in two mirrored pairs about a north-south spine, so that
+the four clock pins face each other across it. The hub under the notch holds
+the notch-side port registers, the skid buffers and the merge.
+
+The main sizes are derived below from the plan's first estimates, and the
+placed figures in ``runs/`` replace them.
+
+===================  ==========  ==============================================
+Item                 Size        Derivation
+===================  ==========  ==============================================
+Partition core       w x h       Cells and macros at 52% utilization, with 15%
+                                 growth for taps, tree and repair
+Spine width s        45 um       About 830 wires run north (the read data of
+                                 the two north partitions and their command,
+                                 done, error and partial buses). M3 and M5 at
+                                 half their tracks give 24 wires/um, so 34 um,
+                                 and the pin register columns need the rest.
+Channels             10 um       The limit of the requirements
+Die                  W x H       W = (2w + s) / 0.75 and H = 2h + 10 um, so
+                                 that the north-east partition clears the
+                                 notch
+===================  ==========  ==============================================
+
+Inside a partition in R0, the ingress sits at the east edge beside the read
+data pins. The accumulator macros stand in a row along the south edge and the
+query macros along the north edge, each pair back to back so that every pin
+edge faces a channel kept for hold buffers. Partitions route on M1 to M6, the
+top on M1 to M7, and M8 and M9 carry power.
+
+7 Power
+=======
+
+The grid has followpins on M1 and M2 and straps on M5 and M6 in the
+partitions and the spine, and straps on M8 and M9 at the top, fed from bumps
+on M9. The partitions' supply pins are on M6. The 3% static IR budget is
+split into 1% inside a partition and 2% at the top, because the drops add.
+IR analysis assumes 2.0 mW per fakeregfile_128x64 and 1.2 mW per
+fakeregfile_64x64 at full rate.

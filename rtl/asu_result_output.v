@@ -1,0 +1,111 @@
+// ============================================================================
+// asu_result_output.v : result row queue and res pin registers
+// ============================================================================
+module asu_result_output (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         reset_n,
+
+    input  wire         res_ready,
+    output reg          res_valid,
+    output reg  [127:0] res_data,
+    output reg  [7:0]   res_id,
+    output reg          res_last,
+    output reg          res_error,
+
+    input  wire [7:0]   request_id,
+    input  wire         request_error,
+
+    input  wire         row_reserve,
+    output wire         row_available,
+
+    input  wire         element_valid,
+    input  wire [2:0]   element_position,
+    input  wire [15:0]  element_data,
+    input  wire         row_done,
+    input  wire         row_last,
+
+    output wire         release_valid
+);
+
+localparam ROWS = 4;
+
+// ----------------------------------------------------------------------------
+// Ready pin register
+// ----------------------------------------------------------------------------
+// res_ready of cycle c is seen here in cycle c + 1, so a row popped then is
+// on the pins in cycle c + 2, the ready latency of res.
+reg res_ready_q;
+
+always @(posedge clk) begin
+    res_ready_q <= res_ready;
+end
+
+// ----------------------------------------------------------------------------
+// Row queue
+// ----------------------------------------------------------------------------
+// A row is reserved when its first beat is joined and written element by
+// element at the tail, so the merge never has to stop mid-row.
+reg [127:0] row_data [0:ROWS-1];
+reg [ROWS-1:0] row_final;
+reg [1:0]   write_row;
+reg [1:0]   read_row;
+reg [2:0]   rows_complete;
+reg [2:0]   rows_reserved;
+
+wire pop = res_ready_q & (rows_complete != 3'd0);
+
+assign row_available = (rows_reserved < ROWS);
+
+always @(posedge clk) begin
+    if (!reset_n) begin
+        write_row     <= 2'd0;
+        read_row      <= 2'd0;
+        rows_complete <= 3'd0;
+        rows_reserved <= 3'd0;
+    end else begin
+        if (row_done)
+            write_row <= write_row + 2'd1;
+        if (pop)
+            read_row <= read_row + 2'd1;
+        rows_complete <= rows_complete + {2'd0, row_done} - {2'd0, pop};
+        rows_reserved <= rows_reserved + {2'd0, row_reserve} - {2'd0, pop};
+    end
+end
+
+always @(posedge clk) begin
+    if (element_valid)
+        row_data[write_row][16*element_position +: 16] <= element_data;
+    if (row_done)
+        row_final[write_row] <= row_last;
+end
+
+// ----------------------------------------------------------------------------
+// Result pin registers
+// ----------------------------------------------------------------------------
+always @(posedge clk) begin
+    if (!rst_n || !reset_n)
+        res_valid <= 1'b0;
+    else
+        res_valid <= pop;
+end
+
+always @(posedge clk) begin
+    if (pop) begin
+        res_data  <= row_data[read_row];
+        res_last  <= row_final[read_row];
+        res_id    <= request_id;
+        res_error <= request_error;
+    end
+end
+
+assign release_valid = res_valid & res_last;
+
+always @(posedge clk) begin
+    if (reset_n) begin
+        assert (!(row_reserve && !row_available))
+            else $error("asu_result_output: row reserved with no room");
+    end
+end
+
+endmodule

@@ -1,0 +1,70 @@
+// ============================================================================
+// asu_skid_buffer.v : four-entry partial buffer with pt_ready
+// ============================================================================
+module asu_skid_buffer (
+    input  wire        clk,
+    input  wire        reset_n,
+
+    input  wire        write_valid,
+    input  wire [63:0] write_data,
+
+    input  wire        read,
+    output wire        read_valid,
+    output wire [63:0] read_data,
+
+    output reg         pt_ready
+);
+
+// ----------------------------------------------------------------------------
+// Storage
+// ----------------------------------------------------------------------------
+reg [63:0] entry_data [0:3];
+reg [1:0]  write_pointer;
+reg [1:0]  read_pointer;
+reg [2:0]  occupied;
+
+assign read_valid = (occupied != 3'd0);
+assign read_data  = entry_data[read_pointer];
+
+wire take = read & read_valid;
+
+always @(posedge clk) begin
+    if (!reset_n) begin
+        write_pointer <= 2'd0;
+        read_pointer  <= 2'd0;
+        occupied      <= 3'd0;
+    end else begin
+        if (write_valid)
+            write_pointer <= write_pointer + 2'd1;
+        if (take)
+            read_pointer <= read_pointer + 2'd1;
+        occupied <= occupied + {2'd0, write_valid} - {2'd0, take};
+    end
+end
+
+always @(posedge clk) begin
+    if (write_valid)
+        entry_data[write_pointer] <= write_data;
+end
+
+// ----------------------------------------------------------------------------
+// Permission
+// ----------------------------------------------------------------------------
+// pt_ready falls once two entries are held. A partition launches at most one
+// beat every two cycles and stops one cycle after it registers the fall, so
+// at most two more beats arrive and the buffer holds four.
+always @(posedge clk) begin
+    if (!reset_n)
+        pt_ready <= 1'b0;
+    else
+        pt_ready <= (occupied < 3'd2);
+end
+
+always @(posedge clk) begin
+    if (reset_n) begin
+        assert (!(write_valid && !take && (occupied == 3'd4)))
+            else $error("asu_skid_buffer: partial beat written into a full buffer");
+    end
+end
+
+endmodule

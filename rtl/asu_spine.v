@@ -1,0 +1,376 @@
+// ============================================================================
+// asu_spine.v : spine, port registers, command issue and merge
+// ============================================================================
+module asu_spine (
+    input  wire          clk,
+    input  wire          rst_n,
+
+    input  wire          rd0_valid,
+    input  wire [7:0]    rd0_tag,
+    input  wire [255:0]  rd0_data,
+    input  wire          rd1_valid,
+    input  wire [7:0]    rd1_tag,
+    input  wire [255:0]  rd1_data,
+    input  wire          rd2_valid,
+    input  wire [7:0]    rd2_tag,
+    input  wire [255:0]  rd2_data,
+    input  wire          rd3_valid,
+    input  wire [7:0]    rd3_tag,
+    input  wire [255:0]  rd3_data,
+
+    input  wire          pkt_valid,
+    input  wire          pkt_first,
+    input  wire [63:0]   pkt_data,
+    output wire          pkt_ready,
+
+    output wire          res_valid,
+    output wire [127:0]  res_data,
+    output wire [7:0]    res_id,
+    output wire          res_last,
+    output wire          res_error,
+    input  wire          res_ready,
+
+    output wire          err_valid,
+    output wire [3:0]    err_code,
+    output wire [2:0]    err_slot,
+
+    // chains are stitched by the flow, so the scan pins have no RTL load
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire          scan_en,
+    input  wire [7:0]    scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [7:0]    scan_out,
+
+    output reg  [3:0]    partition_rst_n,
+    output reg  [3:0]    partition_rd_valid,
+    output reg  [31:0]   partition_rd_tag,
+    output reg  [1023:0] partition_rd_data,
+    output reg  [3:0]    partition_cmd_valid,
+    output reg  [7:0]    partition_cmd_op,
+    output reg  [11:0]   partition_cmd_slot,
+    output reg  [255:0]  partition_cmd_data,
+    input  wire [3:0]    partition_done_valid,
+    input  wire [11:0]   partition_done_slot,
+    input  wire [3:0]    partition_done_error,
+    input  wire [3:0]    partition_pt_valid,
+    input  wire [255:0]  partition_pt_data,
+    output wire [3:0]    partition_pt_ready,
+    input  wire [3:0]    partition_err_valid,
+    input  wire [15:0]   partition_err_code,
+    input  wire [11:0]   partition_err_slot
+);
+
+localparam COMMAND_DRAIN = 2'd2;
+
+assign scan_out = 8'd0;
+
+// ----------------------------------------------------------------------------
+// Reset pin register
+// ----------------------------------------------------------------------------
+// reset_n is the spine's own reset. The partitions get one more register at
+// their pins and register it once more inside, the depth of the read beats.
+reg reset_n;
+
+always @(posedge clk) begin
+    reset_n <= rst_n;
+end
+
+always @(posedge clk) begin
+    partition_rst_n <= {4{reset_n}};
+end
+
+// ----------------------------------------------------------------------------
+// Read data, pin registers and partition pin registers
+// ----------------------------------------------------------------------------
+// Each valid stage is cleared by the reset of its own depth, so a beat at the
+// pins in a cycle with rst_n low never reaches a partition.
+reg [3:0]    read_valid_pin;
+reg [31:0]   read_tag_pin;
+reg [1023:0] read_data_pin;
+
+always @(posedge clk) begin
+    if (!rst_n)
+        read_valid_pin <= 4'd0;
+    else
+        read_valid_pin <= {rd3_valid, rd2_valid, rd1_valid, rd0_valid};
+end
+
+always @(posedge clk) begin
+    read_tag_pin  <= {rd3_tag, rd2_tag, rd1_tag, rd0_tag};
+    read_data_pin <= {rd3_data, rd2_data, rd1_data, rd0_data};
+end
+
+always @(posedge clk) begin
+    if (!reset_n)
+        partition_rd_valid <= 4'd0;
+    else
+        partition_rd_valid <= read_valid_pin;
+end
+
+always @(posedge clk) begin
+    partition_rd_tag  <= read_tag_pin;
+    partition_rd_data <= read_data_pin;
+end
+
+// ----------------------------------------------------------------------------
+// Partition output registers
+// ----------------------------------------------------------------------------
+reg [3:0]   done_valid_q;
+reg [11:0]  done_slot_q;
+reg [3:0]   done_error_q;
+reg [3:0]   pt_valid_q;
+reg [255:0] pt_data_q;
+reg [3:0]   report_valid_q;
+reg [15:0]  report_code_q;
+reg [11:0]  report_slot_q;
+
+always @(posedge clk) begin
+    if (!reset_n) begin
+        done_valid_q   <= 4'd0;
+        pt_valid_q     <= 4'd0;
+        report_valid_q <= 4'd0;
+    end else begin
+        done_valid_q   <= partition_done_valid;
+        pt_valid_q     <= partition_pt_valid;
+        report_valid_q <= partition_err_valid;
+    end
+end
+
+always @(posedge clk) begin
+    done_slot_q   <= partition_done_slot;
+    done_error_q  <= partition_done_error;
+    pt_data_q     <= partition_pt_data;
+    report_code_q <= partition_err_code;
+    report_slot_q <= partition_err_slot;
+end
+
+// ----------------------------------------------------------------------------
+// Packet parser
+// ----------------------------------------------------------------------------
+wire [7:0]  slot_busy;
+wire        drain_issue;
+wire [2:0]  drain_slot;
+wire        packet_issue;
+wire [1:0]  packet_op;
+wire [2:0]  packet_slot;
+wire [63:0] packet_data;
+wire [19:0] packet_valid_rows;
+wire        open_valid;
+wire [2:0]  open_slot;
+wire [7:0]  open_id;
+wire        open_hd;
+
+asu_packet_parser u_packet_parser (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .reset_n            (reset_n),
+    .pkt_valid          (pkt_valid),
+    .pkt_first          (pkt_first),
+    .pkt_data           (pkt_data),
+    .pkt_ready          (pkt_ready),
+    .slot_busy          (slot_busy),
+    .command_grant      (~drain_issue),
+    .command_issue      (packet_issue),
+    .command_op         (packet_op),
+    .command_slot       (packet_slot),
+    .command_data       (packet_data),
+    .command_valid_rows (packet_valid_rows),
+    .open_valid         (open_valid),
+    .open_slot          (open_slot),
+    .open_id            (open_id),
+    .open_hd            (open_hd)
+);
+
+// ----------------------------------------------------------------------------
+// Slot opening register
+// ----------------------------------------------------------------------------
+// The slot table and the error filter take an opening one cycle late. A
+// header for the same slot is at least eight query packets behind, so it
+// always sees the slot busy.
+reg       open_valid_q;
+reg [2:0] open_slot_q;
+reg [7:0] open_id_q;
+reg       open_hd_q;
+
+always @(posedge clk) begin
+    if (!reset_n)
+        open_valid_q <= 1'b0;
+    else
+        open_valid_q <= open_valid;
+end
+
+always @(posedge clk) begin
+    open_slot_q <= open_slot;
+    open_id_q   <= open_id;
+    open_hd_q   <= open_hd;
+end
+
+// ----------------------------------------------------------------------------
+// Slot table and drain order
+// ----------------------------------------------------------------------------
+wire       release_valid;
+wire       merge_start;
+wire       request_hd;
+wire [7:0] request_id;
+wire       request_error;
+
+asu_slot_table u_slot_table (
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .open_valid    (open_valid_q),
+    .open_slot     (open_slot_q),
+    .open_id       (open_id_q),
+    .open_hd       (open_hd_q),
+    .done_valid    (done_valid_q),
+    .done_slot     (done_slot_q),
+    .done_error    (done_error_q),
+    .release_valid (release_valid),
+    .slot_busy     (slot_busy),
+    .drain_issue   (drain_issue),
+    .drain_slot    (drain_slot),
+    .merge_start   (merge_start),
+    .request_hd    (request_hd),
+    .request_id    (request_id),
+    .request_error (request_error)
+);
+
+// ----------------------------------------------------------------------------
+// Command stage and partition command registers
+// ----------------------------------------------------------------------------
+// A drain command takes the stage ahead of a packet command in its cycle.
+reg         command_valid_q;
+reg [1:0]   command_op_q;
+reg [2:0]   command_slot_q;
+reg [63:0]  command_data_q;
+reg [19:0]  command_rows_q;
+
+always @(posedge clk) begin
+    if (!reset_n)
+        command_valid_q <= 1'b0;
+    else
+        command_valid_q <= drain_issue | packet_issue;
+end
+
+// The data of a drain command is cleared at the partition pins, where the
+// select comes from a register, to keep the drain request's fanout small.
+always @(posedge clk) begin
+    command_op_q   <= drain_issue ? COMMAND_DRAIN : packet_op;
+    command_slot_q <= drain_issue ? drain_slot : packet_slot;
+    command_data_q <= packet_data;
+    command_rows_q <= packet_valid_rows;
+end
+
+wire command_drain = (command_op_q == COMMAND_DRAIN);
+
+// valid rows of the last block, bits [20:16] of a setup command, per partition
+genvar group;
+generate
+    for (group = 0; group < 4; group = group + 1) begin : command_pins
+        always @(posedge clk) begin
+            if (!reset_n)
+                partition_cmd_valid[group] <= 1'b0;
+            else
+                partition_cmd_valid[group] <= command_valid_q;
+        end
+
+        always @(posedge clk) begin
+            partition_cmd_op[2*group +: 2]    <= command_op_q;
+            partition_cmd_slot[3*group +: 3]  <= command_slot_q;
+            partition_cmd_data[64*group +: 64] <= command_drain ? 64'd0 : (command_data_q | {43'd0, command_rows_q[5*group +: 5], 16'd0});
+        end
+    end
+endgenerate
+
+// ----------------------------------------------------------------------------
+// Partial buffers
+// ----------------------------------------------------------------------------
+wire [3:0]   beat_valid;
+wire [255:0] beat_data;
+wire         beat_read;
+
+generate
+    for (group = 0; group < 4; group = group + 1) begin : partial_buffers
+        asu_skid_buffer u_skid_buffer (
+            .clk         (clk),
+            .reset_n     (reset_n),
+            .write_valid (pt_valid_q[group]),
+            .write_data  (pt_data_q[64*group +: 64]),
+            .read        (beat_read),
+            .read_valid  (beat_valid[group]),
+            .read_data   (beat_data[64*group +: 64]),
+            .pt_ready    (partition_pt_ready[group])
+        );
+    end
+endgenerate
+
+// ----------------------------------------------------------------------------
+// Merge
+// ----------------------------------------------------------------------------
+wire        row_available;
+wire        row_reserve;
+wire        element_valid;
+wire [2:0]  element_position;
+wire [15:0] element_data;
+wire        row_done;
+wire        row_last;
+
+asu_merge u_merge (
+    .clk              (clk),
+    .reset_n          (reset_n),
+    .start            (merge_start),
+    .hd               (request_hd),
+    .beat_valid       (beat_valid),
+    .beat_data        (beat_data),
+    .beat_read        (beat_read),
+    .row_available    (row_available),
+    .row_reserve      (row_reserve),
+    .element_valid    (element_valid),
+    .element_position (element_position),
+    .element_data     (element_data),
+    .row_done         (row_done),
+    .row_last         (row_last)
+);
+
+// ----------------------------------------------------------------------------
+// Result rows
+// ----------------------------------------------------------------------------
+asu_result_output u_result_output (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .reset_n          (reset_n),
+    .res_ready        (res_ready),
+    .res_valid        (res_valid),
+    .res_data         (res_data),
+    .res_id           (res_id),
+    .res_last         (res_last),
+    .res_error        (res_error),
+    .request_id       (request_id),
+    .request_error    (request_error),
+    .row_reserve      (row_reserve),
+    .row_available    (row_available),
+    .element_valid    (element_valid),
+    .element_position (element_position),
+    .element_data     (element_data),
+    .row_done         (row_done),
+    .row_last         (row_last),
+    .release_valid    (release_valid)
+);
+
+// ----------------------------------------------------------------------------
+// Error reports
+// ----------------------------------------------------------------------------
+asu_error_merge u_error_merge (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .reset_n      (reset_n),
+    .report_valid (report_valid_q),
+    .report_code  (report_code_q),
+    .report_slot  (report_slot_q),
+    .open_valid   (open_valid_q),
+    .open_slot    (open_slot_q),
+    .err_valid    (err_valid),
+    .err_code     (err_code),
+    .err_slot     (err_slot)
+);
+
+endmodule
