@@ -44,8 +44,8 @@ it. Bench runs are named by their ``+test`` plusarg (``tb/asu_tb.sv``).
      - A lane reads a word once for both halves, which leaves every other
        read cycle free, and eight lanes add a one-partial drain buffer. A
        registered skid buffer per partition decouples ``pt_ready``.
-     - ``offset`` (every request returns, block cycles printed), flat timing
-       of the ``pt`` paths
+     - ``offset`` (every request returns and no bank group waits for a
+       request to open), flat timing of the ``pt`` paths
    * - R3
      - A beat that broke pacing or sequence was dropped, its partition never
        reached the block count, and the slot and every later request hung.

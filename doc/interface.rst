@@ -121,7 +121,10 @@ The packet rules are:
   falls within 4 cycles. A slot is busy from the transfer of its header
   until the transfer of its last result row on ``res``.
 - Every transferred packet that does not wait behind such a header is
-  processed within 8 cycles of its transfer.
+  processed within 8 cycles of its transfer. The queue holds at most four
+  packets and a request has at least nine, so a request's last query packet
+  is always transferred after its header has left the queue, and the timing
+  rule of section 4 can be counted from that transfer.
 
 4 Read beats
 ============
@@ -176,6 +179,25 @@ A beat consumed as zero data advances the request's counters exactly as a
 good beat does, and sets the request's error flag in that partition, so the
 request still completes, with ``res_error`` high on every row. A beat can
 raise several kinds at once.
+
+The checks take these readings:
+
+- While a block is in progress, a beat of another open request is taken for
+  the block in progress, as a sequence error, and reported with that block's
+  slot. With no block in progress, a beat of an open request starts a block
+  of its own slot.
+- The spacing rules count from every beat of the bank group that reaches the
+  checks, stray beats included, and a value beat is one whose ``kind`` bit is
+  1.
+- A request's slot closes in the partition at the request's last beat, so
+  a later beat with its slot and generation is stray.
+- The value beat buffer holds every beat of legal traffic with two entries to
+  spare. A value beat that finds it full, which only a sender that keeps
+  breaking the pacing rule can cause, is dropped without being counted and
+  raises kind *pacing*. The request then misses a beat and can't complete,
+  and the next reset clears it.
+- A partition opens a slot when its setup command arrives, within 8 cycles
+  of the header's processing. Reports for that slot count from then.
 
 Errors are reported on ``err``, at most one report a cycle, with no ready.
 ``err_code`` is a mask of kinds: bit 0 *stray*, bit 1 *pacing*, bit 2

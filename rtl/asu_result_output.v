@@ -46,7 +46,9 @@ end
 // ----------------------------------------------------------------------------
 // A row is reserved when its first beat is joined and written element by
 // element at the tail, so the merge never has to stop mid-row.
-reg [127:0] row_data [0:ROWS-1];
+// A flat vector, not a memory, so that every tool reads the element writes
+// into a row alike.
+reg [128*ROWS-1:0] row_store;
 reg [ROWS-1:0] row_final;
 reg [1:0]   write_row;
 reg [1:0]   read_row;
@@ -75,7 +77,7 @@ end
 
 always @(posedge clk) begin
     if (element_valid)
-        row_data[write_row][16*element_position +: 16] <= element_data;
+        row_store[128*write_row + 16*element_position +: 16] <= element_data;
     if (row_done)
         row_final[write_row] <= row_last;
 end
@@ -92,7 +94,7 @@ end
 
 always @(posedge clk) begin
     if (pop) begin
-        res_data  <= row_data[read_row];
+        res_data  <= row_store[128*read_row +: 128];
         res_last  <= row_final[read_row];
         res_id    <= request_id;
         res_error <= request_error;
