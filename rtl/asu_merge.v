@@ -335,15 +335,20 @@ always @(posedge clk) begin
     if ((state == STATE_DIVIDE) && !divide_loaded && !divide_wait)
         dividend <= factor[32*divide_index +: 32];
 
-    // e_p is +0 where l_p is zero
-    if ((state == STATE_EXPONENT) && (step >= EXP_WRITE_FIRST))
-        factor[32*exponent_index +: 32] <= sum_zero[exponent_index] ? 32'd0 : exponential;
+    // e_p is +0 where l_p is zero. The writes use constant slices, because
+    // Yosys writes a variable-slice store back out with negative offsets.
+    for (partition = 0; partition < 4; partition = partition + 1) begin
+        if ((state == STATE_EXPONENT) && (step >= EXP_WRITE_FIRST) && (exponent_index == partition))
+            factor[32*partition +: 32] <= sum_zero[partition] ? 32'd0 : exponential;
+    end
 
     if ((state == STATE_SUM) && (step == SUM_WRITE))
         denominator <= third_sum;
 
-    if ((state == STATE_DIVIDE) && divide_done)
-        factor[32*divide_index +: 32] <= quotient;
+    for (partition = 0; partition < 4; partition = partition + 1) begin
+        if ((state == STATE_DIVIDE) && divide_done && (divide_index == partition))
+            factor[32*partition +: 32] <= quotient;
+    end
 
     if (join_low) begin
         for (partition = 0; partition < 4; partition = partition + 1) begin

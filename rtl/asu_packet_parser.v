@@ -5,6 +5,7 @@ module asu_packet_parser (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        reset_n,
+    input  wire        scan_en,
 
     input  wire        pkt_valid,
     input  wire        pkt_first,
@@ -50,16 +51,16 @@ wire transfer = pkt_valid_q & pkt_ready_shown;
 // ----------------------------------------------------------------------------
 // Packet queue
 // ----------------------------------------------------------------------------
-reg [3:0]  entry_valid;
-reg [3:0]  entry_first;
-reg [63:0] entry_data [0:3];
-reg [1:0]  write_pointer;
-reg [1:0]  read_pointer;
-reg [2:0]  queue_count;
+reg  [3:0]   entry_valid;
+wire [3:0]   entry_first;
+wire [255:0] entry_data;
+reg  [1:0]   write_pointer;
+reg  [1:0]   read_pointer;
+reg  [2:0]   queue_count;
 
 wire        head_valid = entry_valid[read_pointer];
 wire        head_first = entry_first[read_pointer];
-wire [63:0] head_data  = entry_data[read_pointer];
+wire [63:0] head_data  = entry_data[64*read_pointer +: 64];
 wire        pop;
 
 always @(posedge clk) begin
@@ -81,12 +82,30 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (transfer) begin
-        entry_first[write_pointer] <= pkt_first_q;
-        entry_data[write_pointer]  <= pkt_data_q;
+// each entry sits behind its own clock gate, open only when it is written
+genvar entry;
+generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : entries
+        reg         first;
+        reg  [63:0] data;
+        wire        entry_clk;
+
+        asu_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (transfer & (write_pointer == entry)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+            first <= pkt_first_q;
+            data  <= pkt_data_q;
+        end
+
+        assign entry_first[entry]         = first;
+        assign entry_data[64*entry +: 64] = data;
     end
-end
+endgenerate
 
 always @(posedge clk) begin
     if (reset_n) begin
@@ -118,11 +137,11 @@ end
 // slot lowers pkt_ready at once, so a waiting header stops the sender within
 // two cycles of its transfer.
 reg [3:0] entry_blocked;
-integer   entry;
+integer   waiting;
 
 always @(*) begin
-    for (entry = 0; entry < 4; entry = entry + 1) begin
-        entry_blocked[entry] = entry_valid[entry] & entry_first[entry] & slot_busy[entry_data[entry][10:8]];
+    for (waiting = 0; waiting < 4; waiting = waiting + 1) begin
+        entry_blocked[waiting] = entry_valid[waiting] & entry_first[waiting] & slot_busy[entry_data[64*waiting+8 +: 3]];
     end
 end
 

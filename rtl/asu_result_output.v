@@ -5,6 +5,7 @@ module asu_result_output (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         reset_n,
+    input  wire         scan_en,
 
     input  wire         res_ready,
     output reg          res_valid,
@@ -46,14 +47,12 @@ end
 // ----------------------------------------------------------------------------
 // A row is reserved when its first beat is joined and written element by
 // element at the tail, so the merge never has to stop mid-row.
-// A flat vector, not a memory, so that every tool reads the element writes
-// into a row alike.
-reg [128*ROWS-1:0] row_store;
-reg [ROWS-1:0] row_final;
-reg [1:0]   write_row;
-reg [1:0]   read_row;
-reg [2:0]   rows_complete;
-reg [2:0]   rows_reserved;
+wire [128*ROWS-1:0] row_store;
+reg  [ROWS-1:0]     row_final;
+reg  [1:0]          write_row;
+reg  [1:0]          read_row;
+reg  [2:0]          rows_complete;
+reg  [2:0]          rows_reserved;
 
 wire pop = res_ready_q & (rows_complete != 3'd0);
 
@@ -75,9 +74,34 @@ always @(posedge clk) begin
     end
 end
 
+// Every element of every row sits behind its own clock gate. The store is
+// a flat set of registers, not a memory, so that every tool reads the
+// element writes into a row alike.
+genvar row;
+genvar element;
+generate
+    for (row = 0; row < ROWS; row = row + 1) begin : rows
+        for (element = 0; element < 8; element = element + 1) begin : elements
+            reg  [15:0] data;
+            wire        element_clk;
+
+            asu_clock_gate u_element_gate (
+                .clk         (clk),
+                .enable      (element_valid & (write_row == row) & (element_position == element)),
+                .test_enable (scan_en),
+                .gated_clk   (element_clk)
+            );
+
+            always @(posedge element_clk) begin
+                data <= element_data;
+            end
+
+            assign row_store[128*row + 16*element +: 16] = data;
+        end
+    end
+endgenerate
+
 always @(posedge clk) begin
-    if (element_valid)
-        row_store[128*write_row + 16*element_position +: 16] <= element_data;
     if (row_done)
         row_final[write_row] <= row_last;
 end
@@ -92,13 +116,20 @@ always @(posedge clk) begin
         res_valid <= pop;
 end
 
-always @(posedge clk) begin
-    if (pop) begin
-        res_data  <= row_store[128*read_row +: 128];
-        res_last  <= row_final[read_row];
-        res_id    <= request_id;
-        res_error <= request_error;
-    end
+wire result_clk;
+
+asu_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (pop),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+);
+
+always @(posedge result_clk) begin
+    res_data  <= row_store[128*read_row +: 128];
+    res_last  <= row_final[read_row];
+    res_id    <= request_id;
+    res_error <= request_error;
 end
 
 assign release_valid = res_valid & res_last;

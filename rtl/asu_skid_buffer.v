@@ -4,6 +4,7 @@
 module asu_skid_buffer (
     input  wire        clk,
     input  wire        reset_n,
+    input  wire        scan_en,
 
     input  wire        write_valid,
     input  wire [63:0] write_data,
@@ -18,13 +19,13 @@ module asu_skid_buffer (
 // ----------------------------------------------------------------------------
 // Storage
 // ----------------------------------------------------------------------------
-reg [63:0] entry_data [0:3];
-reg [1:0]  write_pointer;
-reg [1:0]  read_pointer;
-reg [2:0]  occupied;
+wire [255:0] entry_data;
+reg  [1:0]   write_pointer;
+reg  [1:0]   read_pointer;
+reg  [2:0]   occupied;
 
 assign read_valid = (occupied != 3'd0);
-assign read_data  = entry_data[read_pointer];
+assign read_data  = entry_data[64*read_pointer +: 64];
 
 wire take = read & read_valid;
 
@@ -42,10 +43,27 @@ always @(posedge clk) begin
     end
 end
 
-always @(posedge clk) begin
-    if (write_valid)
-        entry_data[write_pointer] <= write_data;
-end
+// each entry sits behind its own clock gate, open only when it is written
+genvar entry;
+generate
+    for (entry = 0; entry < 4; entry = entry + 1) begin : entries
+        reg  [63:0] data;
+        wire        entry_clk;
+
+        asu_clock_gate u_entry_gate (
+            .clk         (clk),
+            .enable      (write_valid & (write_pointer == entry)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clk)
+        );
+
+        always @(posedge entry_clk) begin
+            data <= write_data;
+        end
+
+        assign entry_data[64*entry +: 64] = data;
+    end
+endgenerate
 
 // ----------------------------------------------------------------------------
 // Permission

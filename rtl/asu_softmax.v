@@ -148,8 +148,12 @@ end
 //   step 61        l' leaves the adder, m' and l' are written together
 // The subtractions sit in the steps that the chain leaves free, so each p_k
 // leaves E just as the chain needs it and no weight store is needed here.
+// Step 0 comes two cycles after row 15 is at the port when weight_free is
+// high, and weight_valid follows E by one cycle, so alpha, p_0 and p_k are
+// written 13, 14 and 15 + 3k cycles after row 15.
 // Input a always comes from operand_a, which holds m, s_k or p_k in turn, and
 // only input b has a select, because the chain feeds the sum straight back.
+// add is commutative, so p_k on input a leaves the sum of section 4 unchanged.
 reg  [5:0]  sequence_step;
 reg  [1:0]  sequence_phase;
 reg  [4:0]  subtract_row;

@@ -34,9 +34,9 @@ module asu_spine (
     output wire [3:0]    err_code,
     output wire [2:0]    err_slot,
 
-    // chains are stitched by the flow, so the scan pins have no RTL load
-    /* verilator lint_off UNUSEDSIGNAL */
     input  wire          scan_en,
+    // chains are stitched by the flow, so scan_in has no RTL load
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [7:0]    scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output wire [7:0]    scan_out,
@@ -164,6 +164,7 @@ asu_packet_parser u_packet_parser (
     .clk                (clk),
     .rst_n              (rst_n),
     .reset_n            (reset_n),
+    .scan_en            (scan_en),
     .pkt_valid          (pkt_valid),
     .pkt_first          (pkt_first),
     .pkt_data           (pkt_data),
@@ -293,6 +294,7 @@ generate
         asu_skid_buffer u_skid_buffer (
             .clk         (clk),
             .reset_n     (reset_n),
+            .scan_en     (scan_en),
             .write_valid (pt_valid_q[group]),
             .write_data  (pt_data_q[64*group +: 64]),
             .read        (beat_read),
@@ -338,6 +340,7 @@ asu_result_output u_result_output (
     .clk              (clk),
     .rst_n            (rst_n),
     .reset_n          (reset_n),
+    .scan_en          (scan_en),
     .res_ready        (res_ready),
     .res_valid        (res_valid),
     .res_data         (res_data),
