@@ -110,8 +110,10 @@ assign beat_ready   = beat_valid & lanes_free & head_weighted;
 assign weight_clear = beat_ready & (beat_row == 4'd15) & row_last_beat;
 
 // A first row of the first block adds to +0, so it neither reads the word
-// nor rescales. A first row of a later block multiplies by alpha, and every
-// other row by 1.0, which returns every word that an adder can have stored.
+// nor rescales. A first row of a later block multiplies the stored word by
+// alpha and every other row by 1.0. The product by 1.0 is the stored word
+// itself, because an adder result never has exponent 255 or a subnormal
+// pattern, so the lanes need no path around the multiplier.
 reg  [255:0] issue_data;
 reg  [2:0]   issue_slot;
 reg  [1:0]   issue_word;
