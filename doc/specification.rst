@@ -110,6 +110,30 @@ The accumulator read-modify-write takes at most 15 cycles from the read to
 the write, because at hd = 64 and eight lanes a word comes round again 16
 cycles after it was read. No bypass or stall is needed.
 
+The latencies below are those of the RTL at four lanes. They set the depth
+of the value beat buffer and the minimum spacing of blocks.
+
+=====================================================  ===========
+Step                                                    Cycles
+=====================================================  ===========
+Read data pin to partition input register              3
+Last key beat checked to its row's score               15
+Row 15 score to alpha                                  13
+Row 15 score to p_0, and to p_k                        14, 15 + 3k
+Row 15 score to the slot's new m and l                 63
+Accumulator read to write (upper half at 2 and 4       9 (10)
+lanes)
+Accumulator word recurrence, 8 / 4 / 2 lanes           16 / 32 / 64
+=====================================================  ===========
+
+A block's first value beat can enter the buffer 3 cycles after the block's
+last key beat was checked and can leave it once p_0 is written, so it waits
+15 + 14 + 1 - 3 = 27 cycles. Value beats enter and leave at the same rate
+after that, so the buffer holds at most 27 / (32 / ``VALUE_LANES``) + 1
+beats. With two entries of margin it has 4, 6 and 9 entries at 2, 4 and 8
+lanes. The next block's m and l update needs 63 cycles, which the shortest
+block spacing (64 cycles of key beats at hd = 64) covers.
+
 2.4 Merge and result
 --------------------
 
@@ -239,24 +263,36 @@ partitions stand in two mirrored pairs about a north-south spine, so that
 the four clock pins face each other across it. The hub under the notch holds
 the notch-side port registers, the skid buffers and the merge.
 
-The main sizes are derived below from the plan's first estimates, and the
-placed figures in ``runs/`` replace them.
+The main sizes are derived below from the synthesized partition at four
+lanes (``runs/cell_counts.rst``) and the floorplan scripts in
+``flow/scripts/``.
 
-===================  ==========  ==============================================
-Item                 Size        Derivation
-===================  ==========  ==============================================
-Partition core       w x h       Cells and macros at 52% utilization, with 15%
-                                 growth for taps, tree and repair
-Spine width s        45 um       About 830 wires run north (the read data of
-                                 the two north partitions and their command,
-                                 done, error and partial buses). M3 and M5 at
-                                 half their tracks give 24 wires/um, so 34 um,
-                                 and the pin register columns need the rest.
-Channels             10 um       The limit of the requirements
-Die                  W x H       W = (2w + s) / 0.75 and H = 2h + 10 um, so
-                                 that the north-east partition clears the
-                                 notch
-===================  ==========  ==============================================
+===================  ============  =============================================
+Item                 Size          Derivation
+===================  ============  =============================================
+Partition core       161.3 x       10,738 um2 of cells and 818 um2 for the
+                     177.4 um      scan flops, with 15% growth for taps, tree
+                                   and repair, and 1,592 um2 of macros, at 52%
+                                   utilization, give 28,619 um2 at the plan's
+                                   aspect of 1.1
+Partition die        165.6 x       The core with 2.16 um to the edge
+                     181.7 um
+Spine width s        48.0 um       The 1,060 read data pins on the south edge
+                                   on M3 and M5 tracks at 24.3 pins a micron,
+                                   a 2 um gap for ``clk`` and 1 um at each side
+Channel              8.37 um       The largest under the 10 um limit that keeps
+                                   the north partitions on the M4 tracks and
+                                   the die's top on the rows
+Die                  505.7 x       W = (2w + s) / 0.75 and H = 2h + channel, so
+                     371.8 um      that the north-east partition clears the
+                                   notch
+Notch                126.4 x       W/4 by H/3 at the north-east corner
+                     123.9 um
+===================  ============  =============================================
+
+The die is a rectangle in the database. The notch has no rows and is covered
+by a hard placement blockage and by routing obstructions on every routing
+layer, so nothing is placed, routed or powered there.
 
 Inside a partition in R0, the ingress sits at the east edge beside the read
 data pins. The accumulator macros stand in a row along the south edge and the

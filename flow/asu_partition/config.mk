@@ -1,0 +1,71 @@
+# ============================================================================
+# config.mk : asu_partition flow settings by stage
+# ============================================================================
+
+export DESIGN_NAME     = asu_partition
+export DESIGN_NICKNAME = asu_partition
+export PLATFORM        = asap7
+
+ASU_VALUE_LANES ?= 4
+MACRO_LEF        = $(PLATFORM_DIR)/lef
+MACRO_LIB        = $(PLATFORM_DIR)/lib/NLDM
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# Slang reads the RTL's assertion blocks and leaves them out.
+export SYNTH_HDL_FRONTEND   = slang
+export VERILOG_FILES        = $(sort $(wildcard rtl/*.v))
+export VERILOG_INCLUDE_DIRS = rtl
+export VERILOG_DEFINES      = -DASU_VALUE_LANES=$(ASU_VALUE_LANES)
+export SDC_FILE             = constraints/asu_partition.sdc
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export ABC_AREA                = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Register file macros, kept as black boxes
+export ADDITIONAL_LEFS = $(MACRO_LEF)/fakeregfile_128x64.lef \
+                         $(MACRO_LEF)/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(MACRO_LIB)/fakeregfile_128x64.lib \
+                         $(MACRO_LIB)/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Timing corners for repair
+# ============================================================================
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Typical corner, for the abstract views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline is derived in the floorplan script and read from it here.
+export FOOTPRINT_TCL      = flow/scripts/asu_partition_floorplan.tcl
+export DIE_AREA           = $(shell sed -n 's/^set die_area  *{\(.*\)}/\1/p' $(FOOTPRINT_TCL))
+export CORE_AREA          = $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' $(FOOTPRINT_TCL))
+export POST_FLOORPLAN_TCL = flow/scripts/asu_scan_replace.tcl
+export PDN_TCL            = flow/scripts/asu_partition_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export SKIP_REPORT_METRICS   = 1
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

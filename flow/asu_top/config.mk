@@ -1,0 +1,70 @@
+# ============================================================================
+# config.mk : asu_top flow settings by stage
+# ============================================================================
+
+export DESIGN_NAME     = asu_top
+export DESIGN_NICKNAME = asu_top
+export PLATFORM        = asap7
+
+MACRO_LEF = $(PLATFORM_DIR)/lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM
+VIEWS     = build/asu_partition/views
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The partitions are blocks, so their RTL stays out and their view's
+# Liberty defines the module.
+export SYNTH_HDL_FRONTEND   = slang
+export VERILOG_FILES        = $(filter-out rtl/asu_partition.v,$(sort $(wildcard rtl/*.v)))
+export VERILOG_INCLUDE_DIRS = rtl
+export SDC_FILE             = constraints/asu_top.sdc
+
+export CORNER                  = WC
+export ASAP7_USE_VT            = LVT RVT SLVT
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export ABC_AREA                = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+export ADDITIONAL_LEFS = $(VIEWS)/asu_partition.lef \
+                         $(MACRO_LEF)/fakeregfile_128x64.lef \
+                         $(MACRO_LEF)/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(VIEWS)/asu_partition_slow.lib \
+                         $(MACRO_LIB)/fakeregfile_128x64.lib \
+                         $(MACRO_LIB)/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Timing corners for repair
+# ============================================================================
+REGFILE_LIBS = $(MACRO_LIB)/fakeregfile_128x64.lib $(MACRO_LIB)/fakeregfile_64x64.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS)/asu_partition_slow.lib $(REGFILE_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS)/asu_partition_fast.lib $(REGFILE_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline is derived in the floorplan script and read from it here.
+export FOOTPRINT_TCL      = flow/scripts/asu_top_floorplan.tcl
+export DIE_AREA           = $(shell sed -n 's/^set die_area  *{\(.*\)}/\1/p' $(FOOTPRINT_TCL))
+export CORE_AREA          = $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' $(FOOTPRINT_TCL))
+export POST_FLOORPLAN_TCL = flow/scripts/asu_scan_replace.tcl
+export PDN_TCL            = flow/scripts/asu_top_pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export SKIP_REPORT_METRICS   = 1
+export PLACE_DENSITY         = 0.50
+export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,135 @@
+# ============================================================================
+# flow.mk : physical flow targets for the partition and the top
+# ============================================================================
+
+FLOW_HOME       ?= /opt/orfs/flow
+FLOW_CORES      ?= 8
+ASU_VALUE_LANES ?= 4
+
+# The platform assigns DONT_USE_CELLS outright, so the list goes on the
+# command line. It keeps the platform's entries and adds DFFHQx4, which
+# has no scan twin.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+       NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+PARTITION_WORK    = build/asu_partition
+PARTITION_RESULTS = $(PARTITION_WORK)/results/asap7/asu_partition/base
+PARTITION_FLOW    = $(ORFS) DESIGN_CONFIG=flow/asu_partition/config.mk \
+                    WORK_HOME=$(PARTITION_WORK) ASU_VALUE_LANES=$(ASU_VALUE_LANES)
+
+TOP_WORK    = build/asu_top
+TOP_RESULTS = $(TOP_WORK)/results/asap7/asu_top/base
+TOP_FLOW    = $(ORFS) DESIGN_CONFIG=flow/asu_top/config.mk WORK_HOME=$(TOP_WORK)
+
+# ============================================================================
+# Partition
+# ============================================================================
+.PHONY: partition-synth partition-floorplan partition-place partition-cts
+.PHONY: partition-route partition-final partition-check partition-early
+
+partition-synth:
+	$(PARTITION_FLOW) synth
+
+partition-floorplan:
+	$(PARTITION_FLOW) floorplan
+
+partition-place:
+	$(PARTITION_FLOW) place
+
+partition-cts:
+	$(PARTITION_FLOW) cts
+
+partition-route:
+	$(PARTITION_FLOW) route
+
+partition-final:
+	$(PARTITION_FLOW) finish
+
+partition-check: partition-place
+	ASU_LEVEL=partition ASU_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	ASU_CONFIG=flow/asu_partition/config.mk \
+	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+
+partition-early: partition-place
+	signoff run signoff/asu_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
+
+# Through global placement with the floorplan check and the early sign-off
+# checks on its database
+.PHONY: partition-global-place
+partition-global-place:
+	$(PARTITION_FLOW) 3_3_place_gp
+	ASU_LEVEL=partition ASU_ODB=$(PARTITION_RESULTS)/3_3_place_gp.odb \
+	ASU_CONFIG=flow/asu_partition/config.mk \
+	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+	signoff run signoff/asu_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb
+
+# Timing views and abstract for the top, one corner a session. ORFS
+# decides whether the source database is current.
+PARTITION_VIEW_SOURCE ?= 3_place
+PARTITION_VIEWS = $(PARTITION_WORK)/views/asu_partition.lef \
+                  $(foreach corner,slow typical fast,$(PARTITION_WORK)/views/asu_partition_$(corner).lib)
+
+.PHONY: partition-views flow-force
+flow-force:
+
+$(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb: flow-force
+	$(PARTITION_FLOW) $@
+
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/$(PARTITION_VIEW_SOURCE).odb
+	for corner in slow typical fast; do \
+	    $(PARTITION_FLOW) run RUN_SCRIPT=flow/scripts/asu_partition_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner \
+	        ASU_VIEW_SOURCE=$(PARTITION_VIEW_SOURCE) ASU_VIEW_DIR=$(PARTITION_WORK)/views || exit 1; \
+	done
+
+partition-views: $(PARTITION_VIEWS)
+
+# Cells per unit at each lane count, from synthesis alone
+.PHONY: cell-counts
+cell-counts: top-synth
+	for lanes in 2 4 8; do \
+	    $(ORFS) DESIGN_CONFIG=flow/asu_partition/config.mk \
+	        WORK_HOME=build/cells/lanes$$lanes ASU_VALUE_LANES=$$lanes synth || exit 1; \
+	done
+	ASU_COUNT_DIRS="$(foreach lanes,2 4 8,build/cells/lanes$(lanes))" \
+	ASU_COUNT_TOP=$(TOP_RESULTS)/1_synth.odb ASU_COUNT_OUT=runs/cell_counts.rst \
+	openroad -exit -no_init -threads 1 flow/scripts/asu_cell_count.tcl
+
+# ============================================================================
+# Top
+# ============================================================================
+.PHONY: top-synth top-floorplan top-place top-check top-early
+
+top-synth: $(PARTITION_VIEWS)
+	$(TOP_FLOW) synth
+
+top-floorplan: $(PARTITION_VIEWS)
+	$(TOP_FLOW) floorplan
+
+top-place: $(PARTITION_VIEWS)
+	$(TOP_FLOW) place
+
+top-check: top-place
+	ASU_LEVEL=top ASU_ODB=$(TOP_RESULTS)/3_place.odb ASU_CONFIG=flow/asu_top/config.mk \
+	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+
+top-early: top-synth
+	signoff run signoff/asu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
+
+# ============================================================================
+# Layout pictures
+# ============================================================================
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+
+.PHONY: partition-picture
+partition-picture: partition-place
+	mkdir -p build/pictures
+	ASU_ODB=$(PARTITION_RESULTS)/3_place.odb ASU_DEF=build/pictures/partition_place.def \
+	openroad -exit -no_init flow/scripts/asu_write_def.tcl
+	klayout -zz -rd layout=build/pictures/partition_place.def -rd png=runs/partition_place.png \
+	    -rd lefs="$(PICTURE_LEFS)" -r flow/scripts/asu_layout_picture.py

@@ -1,0 +1,41 @@
+# ============================================================================
+# asu_partition_views.tcl : partition timing view and abstract, one corner
+# ============================================================================
+# Run through ORFS 'make run' with CORNERS set to one corner, so that the
+# session holds that corner's Liberty alone. With several corners loaded,
+# the fast view gets the slow clock-to-output. The SDC is read with
+# ::asu_views set, which leaves out the port drivers, because
+# write_timing_model would count the clock driver into every arc.
+
+set view_corner $::env(CORNERS)
+set source $::env(ASU_VIEW_SOURCE)
+set views  $::env(ASU_VIEW_DIR)
+file mkdir $views
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$source.odb
+
+set ::asu_views 1
+read_sdc constraints/asu_partition.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Parasitics and clocks by stage
+set stage [string index $source 0]
+set spef  $::env(RESULTS_DIR)/$source.spef
+if {$stage >= 6 && [file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
+if {$stage >= 4} {
+    set_propagated_clock [all_clocks]
+}
+
+# The source latency stays with the top's tree
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name asu_partition_$view_corner $views/asu_partition_$view_corner.lib
+if {$view_corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/asu_partition.lef
+}
