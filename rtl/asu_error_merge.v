@@ -193,7 +193,10 @@ always @(posedge clk) begin
 end
 
 always @(posedge clk) begin
-    if (pop) begin
+    if (!rst_n || !reset_n) begin
+        err_code <= 4'd0;
+        err_slot <= 3'd0;
+    end else if (pop) begin
         err_code <= queue_entry[queue_head][6:3];
         err_slot <= queue_entry[queue_head][2:0];
     end

@@ -126,10 +126,19 @@ asu_clock_gate u_result_gate (
 );
 
 always @(posedge result_clk) begin
-    res_data  <= row_store[128*read_row +: 128];
-    res_last  <= row_final[read_row];
-    res_id    <= request_id;
-    res_error <= request_error;
+    res_data <= row_store[128*read_row +: 128];
+    res_id   <= request_id;
+end
+
+// The flags are control outputs, so they are reset and never unknown.
+always @(posedge clk) begin
+    if (!rst_n || !reset_n) begin
+        res_last  <= 1'b0;
+        res_error <= 1'b0;
+    end else if (pop) begin
+        res_last  <= row_final[read_row];
+        res_error <= request_error;
+    end
 end
 
 assign release_valid = res_valid & res_last;
