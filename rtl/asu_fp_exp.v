@@ -86,23 +86,154 @@ function [24:0] exp_table;
 endfunction
 
 // ----------------------------------------------------------------------------
-// Stages 1 to 3 : base-2 argument
+// Carry-save row count
 // ----------------------------------------------------------------------------
-// 0x3FB8AA3B is the FP32 word nearest log2(e)
-wire [31:0] scaled;
+// rows left after a given count of 3:2 levels
+function integer rows_after;
+    input integer rows;
+    input integer levels;
+    integer count;
+    integer step;
+    begin
+        count = rows;
+        for (step = 0; step < levels; step = step + 1)
+            count = 2 * (count / 3) + (count % 3);
+        rows_after = count;
+    end
+endfunction
 
-asu_fp_mul u_scale (
-    .clk (clk),
-    .a   ({1'b0, x[30:0]}),
-    .b   (32'h3FB8AA3B),
-    .y   (scaled)
-);
+// ----------------------------------------------------------------------------
+// Stage 1 : significand times log2(e)
+// ----------------------------------------------------------------------------
+// The scale word 0x3FB8AA3B has exponent field 127 and significand 0xB8AA3B,
+// which in signed digits is
+// 2^24 - 2^22 - 2^19 + 2^15 + 2^13 + 2^11 + 2^9 + 2^6 - 2^2 - 1.
+// A negative digit at 2^k adds the inverted significand at 2^k, and the
+// 2^k - 2^(k+24) that each one leaves is summed into the constant row
+// 0xB7FFFB480005.
+localparam integer PRODUCT_ROWS   = 11;
+localparam integer PRODUCT_LEVELS = 5;
+
+wire [23:0] significand_x = {1'b1, x[22:0]};
+wire [23:0] inverted_x    = ~significand_x;
+
+wire [47:0] product_tree [0:PRODUCT_ROWS*(PRODUCT_LEVELS+1)-1];
+
+assign product_tree[0]  = {significand_x, 24'd0};
+assign product_tree[1]  = {9'd0, significand_x, 15'd0};
+assign product_tree[2]  = {11'd0, significand_x, 13'd0};
+assign product_tree[3]  = {13'd0, significand_x, 11'd0};
+assign product_tree[4]  = {15'd0, significand_x, 9'd0};
+assign product_tree[5]  = {18'd0, significand_x, 6'd0};
+assign product_tree[6]  = {2'd0, inverted_x, 22'd0};
+assign product_tree[7]  = {5'd0, inverted_x, 19'd0};
+assign product_tree[8]  = {22'd0, inverted_x, 2'd0};
+assign product_tree[9]  = {24'd0, inverted_x};
+assign product_tree[10] = 48'hB7FFFB480005;
+
+genvar row;
+genvar level;
+
+generate
+    for (level = 0; level < PRODUCT_LEVELS; level = level + 1) begin : g_product_level
+        localparam integer COUNT  = rows_after(PRODUCT_ROWS, level);
+        localparam integer GROUPS = COUNT / 3;
+        localparam integer BASE   = PRODUCT_ROWS * level;
+        localparam integer NEXT   = PRODUCT_ROWS * (level + 1);
+
+        for (row = 0; row < GROUPS; row = row + 1) begin : g_compress
+            wire [47:0] first  = product_tree[BASE + 3*row];
+            wire [47:0] second = product_tree[BASE + 3*row + 1];
+            wire [47:0] third  = product_tree[BASE + 3*row + 2];
+
+            assign product_tree[NEXT + 2*row]     = first ^ second ^ third;
+            assign product_tree[NEXT + 2*row + 1] = {(first[46:0] & second[46:0]) | (first[46:0] & third[46:0]) | (second[46:0] & third[46:0]), 1'b0};
+        end
+
+        for (row = 0; row < COUNT % 3; row = row + 1) begin : g_pass
+            assign product_tree[NEXT + 2*GROUPS + row] = product_tree[BASE + 3*GROUPS + row];
+        end
+
+        for (row = 2*GROUPS + COUNT % 3; row < PRODUCT_ROWS; row = row + 1) begin : g_unused
+            assign product_tree[NEXT + row] = 48'd0;
+        end
+    end
+endgenerate
+
+// The significand 0xB8AA3B is odd, so the low k bits of the product are zero
+// exactly when the low k bits of x are. The sticky bit needs no product bit.
+reg  [47:0] partial_sum_1;
+reg  [47:0] partial_carry_1;
+reg         low_zero_1;
+reg         bit_22_1;
+reg  [7:0]  exp_1;
+reg         zero_1;
+
+always @(posedge clk) begin
+    partial_sum_1   <= product_tree[PRODUCT_ROWS*PRODUCT_LEVELS];
+    partial_carry_1 <= product_tree[PRODUCT_ROWS*PRODUCT_LEVELS + 1];
+    low_zero_1      <= (x[21:0] == 22'd0);
+    bit_22_1        <= x[22];
+    exp_1           <= x[30:23];
+    zero_1          <= (x[30:23] == 8'd0);
+end
+
+// ----------------------------------------------------------------------------
+// Stage 2 : carry-propagate sum
+// ----------------------------------------------------------------------------
+wire [47:0] product = partial_sum_1 + partial_carry_1;
+
+reg  [25:0] product_2;
+reg         low_zero_2;
+reg         bit_22_2;
+reg  [7:0]  exp_2;
+reg         zero_2;
+
+always @(posedge clk) begin
+    product_2  <= product[47:22];
+    low_zero_2 <= low_zero_1;
+    bit_22_2   <= bit_22_1;
+    exp_2      <= exp_1;
+    zero_2     <= zero_1;
+end
+
+// ----------------------------------------------------------------------------
+// Stage 3 : rounding, flush and saturation as in mul()
+// ----------------------------------------------------------------------------
+// Both normalizations are rounded in parallel and the product carry picks
+// one, which keeps the select off the increment. The exponent sum less the
+// bias is the exponent field of x, at least 1 for a nonzero x, so no product
+// flushes.
+wire        product_carry = product_2[25];
+wire        sticky_low    = ~low_zero_2;
+wire        sticky_high   = ~low_zero_2 | bit_22_2;
+wire        round_low     = product_2[0] & (sticky_low | product_2[1]);
+wire        round_high    = product_2[1] & (sticky_high | product_2[2]);
+wire [23:0] rounded_low   = {1'b0, product_2[23:1]} + {23'd0, round_low};
+wire [23:0] rounded_high  = {1'b0, product_2[24:2]} + {23'd0, round_high};
+wire [23:0] rounded       = product_carry ? rounded_high : rounded_low;
+
+// exponent for either rounding carry, picked late
+wire [8:0]  exp_normal    = {1'b0, exp_2} + {8'd0, product_carry};
+wire [8:0]  exp_next      = {1'b0, exp_2} + {8'd0, product_carry} + 9'd1;
+wire [8:0]  exp_rounded   = rounded[23] ? exp_next : exp_normal;
+wire        overflow      = rounded[23] ? (exp_next >= 9'd255) : (exp_normal >= 9'd255);
+
+reg  [30:0] scaled;
+
+always @(posedge clk) begin
+    if (zero_2)
+        scaled <= 31'd0;
+    else if (overflow)
+        scaled <= 31'h7F7FFFFF;
+    else
+        scaled <= {exp_rounded[7:0], rounded[22:0]};
+end
 
 // ----------------------------------------------------------------------------
 // Stage 4 : fixed point with 16 fraction bits
 // ----------------------------------------------------------------------------
-// scaled is never negative, so the word compares as an unsigned integer
-wire        out_of_range = (scaled[30:0] >= 31'h42FC0000);
+wire        out_of_range = (scaled >= 31'h42FC0000);
 wire [7:0]  scaled_exp   = scaled[30:23];
 wire [7:0]  right_shift  = 8'd134 - scaled_exp;
 wire        shift_out    = (scaled_exp < 8'd110);
@@ -110,20 +241,24 @@ wire [23:0] shifted      = {1'b1, scaled[22:0]} >> right_shift[4:0];
 wire [22:0] fixed        = (shift_out | (scaled_exp == 8'd0)) ? 23'd0 : shifted[22:0];
 
 reg  [22:0] fixed_4;
+reg         low_fraction_zero_4;
 reg         zero_4;
 
 always @(posedge clk) begin
-    fixed_4 <= fixed;
-    zero_4  <= out_of_range;
+    fixed_4             <= fixed;
+    low_fraction_zero_4 <= (fixed[9:0] == 10'd0);
+    zero_4              <= out_of_range;
 end
 
 // ----------------------------------------------------------------------------
 // Stage 5 : negation and table lookup
 // ----------------------------------------------------------------------------
-wire        fraction_nonzero = fixed_4[15:0] != 16'd0;
-wire [15:0] fraction         = 16'd0 - fixed_4[15:0];
-wire [7:0]  exponent         = 8'd127 - {1'b0, fixed_4[22:16]} - {7'd0, fraction_nonzero};
-wire [5:0]  table_index      = fraction[15:10];
+// The upper six bits of -f are ~f[15:10], plus one when the low ten bits of f
+// are zero, so the lookup does not wait for a 16-bit negation.
+wire        fraction_nonzero  = ~low_fraction_zero_4 | (fixed_4[15:10] != 6'd0);
+wire [5:0]  table_index       = ~fixed_4[15:10] + {5'd0, low_fraction_zero_4};
+wire [9:0]  remainder         = 10'd0 - fixed_4[9:0];
+wire [7:0]  exponent          = 8'd127 - {1'b0, fixed_4[22:16]} - {7'd0, fraction_nonzero};
 
 // entries and steps T[i + 1] - T[i] are constants folded at elaboration
 wire [23:0] table_values [0:63];
@@ -150,7 +285,7 @@ reg         zero_5;
 always @(posedge clk) begin
     table_low_5  <= table_values[table_index];
     table_step_5 <= step_values[table_index];
-    remainder_5  <= fraction[9:0];
+    remainder_5  <= remainder;
     exp_5        <= exponent;
     zero_5       <= zero_4;
 end
@@ -163,22 +298,7 @@ end
 localparam integer ROWS   = 11;
 localparam integer LEVELS = 5;
 
-function integer rows_after;
-    input integer levels;
-    integer count;
-    integer step;
-    begin
-        count = ROWS;
-        for (step = 0; step < levels; step = step + 1)
-            count = 2 * (count / 3) + (count % 3);
-        rows_after = count;
-    end
-endfunction
-
 wire [33:0] tree [0:ROWS*(LEVELS+1)-1];
-
-genvar row;
-genvar level;
 
 generate
     for (row = 0; row < 10; row = row + 1) begin : g_rows
@@ -190,7 +310,7 @@ generate
     assign tree[10] = {table_low_5, 10'd0};
 
     for (level = 0; level < LEVELS; level = level + 1) begin : g_level
-        localparam integer COUNT  = rows_after(level);
+        localparam integer COUNT  = rows_after(ROWS, level);
         localparam integer GROUPS = COUNT / 3;
         localparam integer BASE   = ROWS * level;
         localparam integer NEXT   = ROWS * (level + 1);
