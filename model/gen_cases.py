@@ -11,7 +11,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from asu_model import Request, beats, header_word, query_words, result, valid_rows  # noqa: E402
+from asu_fp import LOG2E, e4m3_to_fp32, fp_exp, fp_fields, fp_mul, fp_round, fp_sub  # noqa: E402
+from asu_model import (Request, beats, e4m3_value, header_word, partial, product_term,  # noqa: E402
+                       query_words, result, score_sum, valid_rows)
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir))
 MAGIC = 0x4153554341534531
@@ -328,6 +330,16 @@ def run_errors(case):
     for r in [first, value_pace] + clean + [several, last]:
         case.blocks_in_turn([r])
 
+    # three value beats at half the value spacing load the beat buffer, and the next
+    # block's key beats come every cycle, so its update starts soon after the weights are free
+    burst = case.request(64, 1, 64, slot=4)
+    fast = case.request(64, 1, 64, slot=5)
+    for beat in (61, 62, 63):
+        case.inject(PACE_VALUE, 2, burst, beat)
+    for beat in range(32):
+        case.inject(PACE, 2, fast, beat)
+    case.blocks_in_turn([burst, fast])
+
 
 def run_reset_reopen(case):
     old = case.request(128, 4, 64, slot=3, expect=CANCELLED)
@@ -383,6 +395,140 @@ def carry_row():
     return [q for q, _ in pairs] + padding, [k for _, k in pairs] + padding
 
 
+def tiny_score_block(rng, query, hd):
+    """Key rows whose score sums have their leading one at bits 0 to 10, both signs, and one zero sum."""
+    active = [d for d in range(hd) if query[d] & 0x7F]
+    rows = []
+    for row in range(16):
+        key = [0] * hd
+        if row < 15:
+            target = row % 11
+            low, high = (0, 3) if target < 8 else (2, 5)
+            for _ in range(100000):
+                key = [0] * hd
+                total = 0
+                for d in rng.sample(active, rng.randint(1, 4)):
+                    key[d] = rng.randrange(2) << 7 | rng.randint(low, high) << 3 | rng.randrange(8)
+                    total += product_term(query[d], key[d])
+                if total != 0 and abs(total).bit_length() - 1 == target:
+                    break
+            else:
+                raise AssertionError("no key row with a sum at bit %d" % target)
+        rows.append(key)
+    return rows, make_rows(rng, hd)
+
+
+def tiny_score_request(case, hd, slot):
+    """Scores of 2^-18 to 2^-7 from subnormal queries and keys, scaled by 2^9 so that they still matter."""
+    rng = case.rng
+    query = [rng.randrange(2) << 7 | rng.randint(1, 7) if rng.random() < 0.4 else 0 for _ in range(hd)]
+    query[0] = 0x01
+    blocks = [[tiny_score_block(rng, query, hd)] for _ in range(4)]
+    r = case.request(hd, 1, 64, slot=slot, query=query, scale=0x4400, blocks=blocks)
+    for g in range(4):
+        sums = [score_sum(query, key) for key in blocks[g][0][0]]
+        assert {abs(total).bit_length() - 1 for total in sums if total} == set(range(11)), "tiny sums of group %d" % g
+        assert 0 in sums and min(sums) < 0 < max(sums), "tiny sums of group %d" % g
+    return r
+
+
+UNDERFLOW_PAIRS = (
+    (0x0D, 0x88),   # both products at exponent field 1, difference in [2^-127, 2^-126)
+    (0x08, 0x87),   # both at exponent field 1, difference below 2^-127
+    (0x10, 0x8F),   # larger product at exponent field 2, difference below 2^-126
+    (0x38, 0x00),   # one product alone, about 2^-120, which must survive
+)
+
+
+def underflow_request(case, slot):
+    """Two weights of about 2^-120 on value pairs whose FP32 products cancel below 2^-126.
+
+    Only element 0 of the query is nonzero (1.0) and the scale is 1.0, so a row's score is
+    its key element 0. Bank group 0 holds the maximum 80 in row 0, whose values are zero,
+    rows 1 and 2 score -3, and every other row scores -448, so its weight and the factors
+    of bank groups 1 to 3 are +0. The merge then takes bank group 0 with f = 1.0, and each
+    flushed or tiny accumulator reaches the result row unchanged.
+    """
+    rng = case.rng
+    hd = 128
+    query = [0x38] + [0] * (hd - 1)
+    blocks = []
+    for g in range(4):
+        keys = make_rows(rng, hd)
+        for row in range(16):
+            keys[row][0] = 0xFE
+        values = make_rows(rng, hd)
+        if g == 0:
+            keys[0][0] = 0x6A
+            keys[1][0] = keys[2][0] = 0xC4
+            values[0] = [0x00] * hd
+            for d in range(hd):
+                first, second = UNDERFLOW_PAIRS[d % 4]
+                sign = 0x80 if d // 4 % 2 else 0x00
+                values[1][d] = first ^ sign
+                values[2][d] = second ^ sign if second else 0x00
+        blocks.append([(keys, values)])
+    r = case.request(hd, 1, 64, slot=slot, query=query, scale=0x3F80, blocks=blocks)
+
+    # exponent field of the larger product and range of the difference, in units of 2^-149,
+    # that reach the adder's normal and exact flush paths
+    wanted = ((1, 1 << 22, 1 << 23), (1, 1, 1 << 22), (2, 1, 1 << 23))
+    weight = fp_exp(fp_sub(0xC0400000, 0x42A00000))
+    for (first, second), (field, low, high) in zip(UNDERFLOW_PAIRS, wanted):
+        larger = fp_mul(weight, e4m3_to_fp32(first))
+        smaller = fp_mul(weight, e4m3_to_fp32(second))
+        _, large_significand, large_exponent = fp_fields(larger)
+        _, small_significand, small_exponent = fp_fields(smaller)
+        assert small_significand and larger >> 23 & 0xFF == field and large_exponent >= small_exponent
+        difference = (large_significand << (large_exponent - small_exponent)) - small_significand
+        assert low <= difference << (small_exponent + 149) < high, "difference of %02x and %02x" % (first, second)
+    m, l, o = partial(case.records[r]["request"], 0)
+    assert (m, l) == (0x42A00000, 0x3F800000)
+    assert all((o[d] & 0x7FFFFFFF == 0) == (d % 4 != 3) for d in range(hd)), "flushes"
+    return r
+
+
+LN2_SUM = 1453635   # S of ln 2 at scale 2^-3: 1453635 2^-21 is the FP32 word 0x3F317218
+
+
+def key_row_for_sum(total, hd):
+    """A key row whose products with a query of 0x01 bytes add up to total."""
+    values = sorted(((e4m3_value(byte) * 2 ** 9, byte) for byte in range(0x7F)), reverse=True)
+    row = [0] * hd
+    remaining = abs(total)
+    for d in range(hd):
+        if remaining == 0:
+            break
+        value, byte = next((value, byte) for value, byte in values if value <= remaining)
+        row[d] = byte | (0x80 if total < 0 else 0)
+        remaining -= int(value)
+    assert remaining == 0, "sum %d needs more than %d elements" % (total, hd)
+    return row
+
+
+def ln2_request(case, slot):
+    """Score differences of ln 2 times 1 to 8, whose product with log2(e) rounds up to a power of two."""
+    rng = case.rng
+    hd = 64
+    query = [0x01] * hd
+    blocks = []
+    for g in range(4):
+        # row 0 holds the bank group's maximum, 0 in bank group 0 and -ln 2 elsewhere
+        sums = [0 if g == 0 else -LN2_SUM]
+        sums += [-(LN2_SUM << t) - (LN2_SUM if g else 0) for t in range(4)]
+        sums += [-rng.randrange(1 << 20, 1 << 23) for _ in range(11)]
+        keys = [key_row_for_sum(total, hd) for total in sums]
+        assert [score_sum(query, key) for key in keys] == sums
+        blocks.append([(keys, make_rows(rng, hd))])
+    r = case.request(hd, 1, 64, slot=slot, query=query, scale=0x3E00, blocks=blocks)
+
+    # the step y = mul(|x|, log2(e)) of E rounds up to 2^t for every difference x
+    for t in range(4):
+        x = fp_round(0, LN2_SUM << t, 1, -21)
+        assert x & 0x7FFFFF == 0x317218 and fp_mul(x, LOG2E) == (127 + t) << 23
+    return r
+
+
 def run_basic(case):
     rng = case.rng
     case.request(64, 1, 64, slot=0)
@@ -402,6 +548,15 @@ def run_basic(case):
     blocks[0][0][0][0] = key
     carry = case.request(64, 1, 64, slot=4, query=query, scale=0x3F80, blocks=blocks)
     case.blocks_in_turn([carry])
+
+    # score sums below 2^9, where the leading one sits in the lowest bits
+    case.blocks_in_turn([tiny_score_request(case, 64, 5), tiny_score_request(case, 128, 6)])
+
+    # accumulator sums that cancel below 2^-126
+    case.blocks_in_turn([underflow_request(case, 7)])
+
+    # score differences at which the exponential's scaling by log2(e) carries
+    case.blocks_in_turn([ln2_request(case, 0)])
 
     # two requests whose last beats fall in one cycle: the lower slot returns first
     pair = [case.request(64, 1, 64, slot=3), case.request(64, 1, 64, slot=1)]

@@ -50,3 +50,26 @@ reason = "scan flops replace the flip-flops after the floorplan and are stitched
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+[[coverage.exclude]]
+module = "asu_fp_div"
+text   = ["round_carry ? exp_quotient[7:0] + 8'd1", "round_carry ? (exp_quotient < 10'sd0)", "round_carry ? (exp_quotient > 10'sd253)"]
+reason = "a quotient of two 24-bit significands never lies within half an ulp below a power of two, so its rounding never carries"
+
+[[coverage.exclude]]
+module = "asu_fp_div"
+text   = ["else if (overflow | saturate_quotient)"]
+reason = "the only divide is f_p = e_p / l with e_p at most 1.0 and l at least 1.0 (doc/arithmetic.rst section 6), so the quotient never overflows and the divisor is never zero"
+
+[[coverage.exclude]]
+module = "asu_fp_mul_e4m3"
+text   = ["round_carry ? exp_normal[7:0] + 8'd1", "round_carry ? (exp_normal < 11'sd0)", "round_carry ? (exp_normal > 11'sd253)"]
+reason = "a 24-bit significand times an E4M3 significand of 1 to 15 never rounds up to a power of two, as a search of every product within half an ulp below a power of two shows"
+
+[[coverage.exclude]]
+module = "asu_fp_mul_e4m3"
+text   = ["else if (overflow)"]
+reason = "the operands are a weight of at most 1.0 and an E4M3 value of at most 448, so the product stays below 2^9"

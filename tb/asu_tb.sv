@@ -28,6 +28,7 @@ module asu_tb;
   localparam int LOSS_MARGIN   = 32;
   localparam int DRAIN_CYCLES  = 300;
   localparam int STALL_CYCLES  = 6000;
+  localparam int PULSE_PERIOD  = 16;
 
   localparam logic [63:0] CASE_MAGIC = 64'h4153_5543_4153_4531;
 
@@ -143,6 +144,7 @@ module asu_tb;
   // test knobs
   int     ready_mode;
   int     ready_percent;
+  bit     ready_pulses;
   bit     beats_continue;
   bit     packets_continue;
   bit     overflow_expected;
@@ -395,6 +397,7 @@ module asu_tb;
   task automatic configure_test();
     ready_mode        = 0;
     ready_percent     = 100;
+    ready_pulses      = 1'b0;
     beats_continue    = 1'b0;
     packets_continue  = 1'b0;
     overflow_expected = 1'b0;
@@ -902,8 +905,10 @@ module asu_tb;
       earliest = maximum(earliest, last_value[g] + VALUE_GAP);
     if (mask[INJECT_PACE])
       earliest = last_beat[g] + 1;
+    // half the value spacing breaks the rule at every lane count without
+    // overfilling the value beat buffer in a burst of three
     if (mask[INJECT_PACE_VALUE])
-      earliest = maximum(last_beat[g] + 2, last_value[g] + 2);
+      earliest = maximum(last_beat[g] + 2, last_value[g] + VALUE_GAP / 2);
     if (cycle < earliest)
       return;
 
@@ -1104,7 +1109,10 @@ module asu_tb;
   endtask
 
   task automatic drive_ready();
+    // every other window lets one row out in PULSE_PERIOD cycles, so the merge stops at
+    // every row start and the partial buffers refill in bursts
     if (ready_mode == 2 && cycle % 64 == 0) begin
+      ready_pulses = (cycle / 64) % 2 == 1;
       case ($urandom_range(0, 4))
         0: ready_percent = 0;
         1: ready_percent = 25;
@@ -1115,6 +1123,8 @@ module asu_tb;
     end
     if (ready_mode == 0)
       res_ready = 1'b1;
+    else if (ready_pulses)
+      res_ready = cycle % PULSE_PERIOD == 0;
     else
       res_ready = int'($urandom_range(0, 99)) < ready_percent;
     ready_history[cycle & 7] = res_ready;
