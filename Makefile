@@ -56,9 +56,20 @@ signoff-early: partition-place top-synth
 	signoff run signoff/asu_partition.toml --early $(PARTITION_RESULTS)/3_place.odb
 	signoff run signoff/asu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v
 
+signoff-mutants: | build
+	signoff run signoff/asu_top.toml --only mutants -j 4 --out build/signoff/mutants-top
+	signoff run signoff/asu_partition.toml --only mutants -j 4 --out build/signoff/mutants-partition
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
-ci: test signoff-function partition-check signoff-early
+# .ci/run starts the two groups side by side: the tests on 4 threads, the
+# flow on FLOW_CORES (8).
+.PHONY: ci ci-tests ci-flow signoff-mutants
+ci-tests: test signoff-function signoff-mutants
+
+ci-flow: partition-check signoff-early
+
+ci: ci-tests ci-flow
 
 include flow/flow.mk

@@ -43,3 +43,16 @@ reason = "scan flops replace the flip-flops after the floorplan and are stitched
 
 [power]
 workload = "test=workload"
+
+# ============================================================================
+# Coverage exclusions
+# ============================================================================
+[[coverage.exclude]]
+module = "asu_fp_mul_e4m3"
+text   = ["round_carry ? exp_normal[7:0] + 8'd1", "round_carry ? (exp_normal < 11'sd0)", "round_carry ? (exp_normal > 11'sd253)"]
+reason = "a 24-bit significand times an E4M3 significand of 1 to 15 never rounds up to a power of two, as a search of every product within half an ulp below a power of two shows"
+
+[[coverage.exclude]]
+module = "asu_fp_mul_e4m3"
+text   = ["else if (overflow)"]
+reason = "the operands are a weight of at most 1.0 and an E4M3 value of at most 448, so the product stays below 2^9"

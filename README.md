@@ -1,0 +1,86 @@
+# Morioka-ASU
+
+Morioka-ASU is the attention softmax unit of one HBM4 pseudo-channel on the
+logic base die of a processing-in-memory stack. A request brings one query
+(head dimension 64 or 128), the keys and values arrive as FP8 E4M3 column
+reads from the channel's four bank groups, and the block returns
+softmax(scale q K^T) V as BF16 rows. It is four identical hardened
+partitions (`asu_partition`, one per bank group) around a spine
+(`asu_spine`), with 24 two-port register-file macros, one clock of 1.0 GHz
+and full scan, in ASAP7. The block is not signed off yet: it is placed at
+both levels, and clock trees, routing and the sign-off run are open.
+
+![Placed partition, run P1](runs/partition_place.png)
+
+The placed partition of run P1 (165.6 x 181.7 um): accumulator macros in
+back-to-back pairs on the south edge, query macros on the north edge, every
+port on the east (spine) edge.
+
+## Documents
+
+| Document | Contents |
+|---|---|
+| `doc/specification.rst` | The block as a datasheet: organization, operation, latencies, memories, clocks, reset, scan, budgets, floorplan sizes, power |
+| `doc/interface.rst` | Every top and partition port, the packet, tag, partial and error formats, transfer rules and reset outcomes |
+| `doc/arithmetic.rst` | The bit-exact FP32, E4M3 and BF16 arithmetic that the model, the RTL and the bench share |
+| `doc/design_review.rst` | The review findings R1 to R10 and S1 to S5, their fixes and the runs that cover them |
+| `runs/README.rst` | The table of flow runs and a record of each run that decided something |
+
+## Targets
+
+The table gives every target of the requirements with its measured figure.
+Figures come from commit 2f29513 plus the RTL of commit 0f0529c where noted,
+and from the runs named.
+
+| Target | Limit | Measured | Source | State |
+|---|---|---|---|---|
+| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, WNS >= 0 | partition placed: +69.8 ps | run P1 | placed only |
+| Clock, top level | 1.0 GHz | see run T1 | run T1 | placed only |
+| Hold uncertainty | 8 ps | in the SDC | `constraints/` | set |
+| Input delay, read data / packets | 350 / 450 ps | in the SDC, from the mean clock arrival | `signoff --early` | set |
+| Output delay, results and errors | 500 ps | in the SDC | `signoff --early` | set |
+| Throughput, hd 128 | <= 640 cycles a block | 638 (`FIGURE block_cycles`) | bench `+test=workload` | met |
+| Cells per partition | plan 27,000, ceiling 54,000 | 81,481 at 4 lanes (synthesis) | `runs/cell_counts.rst` | over |
+| Cells of the spine | plan 14,000, ceiling 28,000 | 45,960 (synthesis, with buffers) | run T1 | over |
+| Partition utilization | 52% | 47.7% at global placement | run P1 | open |
+| Channels between partitions | <= 10 um | 8.37 um | `flow/scripts/asu_top_floorplan.tcl` | met |
+| SLVT share | <= 32% of cells | 26.9% of placed cells | run P1 | placed only |
+| Insertion delay | <= 590 ps | not built | | open |
+| Skew through the hierarchy | <= 100 ps | not built | | open |
+| H-tree tap arrival spread | <= 15 ps | not built | | open |
+| Hold buffers | < 10% of cell area | not built | | open |
+| Static IR drop | <= 3% per rail (1% partition, 2% top) | not run | | open |
+| Read data to partition input register | <= 4 cycles | 3 registers by construction | `doc/specification.rst` 2.3 | met |
+
+## Using the repository
+
+The tools come with the machine: Yosys with read_slang, Verilator 5,
+Icarus Verilog, OpenROAD and OpenSTA with OpenROAD-flow-scripts in
+`$FLOW_HOME`, KLayout, Python 3 and the `signoff` command. The `signoff`
+command is the project's sign-off, and only its SIGNOFF PASS signs a level
+off. `build/` holds every generated result and is not committed.
+
+The test command is `make test`. It runs the reference model's self-checks,
+the unit benches, the lane-count checks and the 11 runs of the top-level
+bench.
+
+| Command | Does |
+|---|---|
+| `make test` | model self-checks, unit benches, lane checks, top-level bench |
+| `make cases` | regenerates `tests/cases/` from the reference model |
+| `make signoff-function` | `signoff --only lock,design,bench` at both levels |
+| `make partition-place`, `make top-place` | the flow through placement |
+| `make partition-check` | the floorplan and scan check of the placed partition |
+| `make signoff-early` | `signoff --early` on the placed partition and the synthesized top |
+| `make cell-counts` | synthesis at 2, 4 and 8 lanes and the table in `runs/` |
+| `make ci` | what `.ci/run` runs |
+
+## Open items
+
+- The partitions synthesize to three times the plan's cells (81,481 at four
+  lanes), mostly FP32 operators: seven 24 x 24 multipliers and six adders.
+  `VALUE_LANES` is 4 although 2 lanes come nearest the plan's 27,000 cells,
+  because two lanes double the value phase and miss the throughput goal of
+  640 cycles a block.
+- Clock trees, the H-tree script, routing, GDS, the hand-off views, flat
+  timing and the full `signoff run` are not built yet.
