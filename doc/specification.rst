@@ -57,6 +57,16 @@ Unit               Function
 ``asu_accum_ram``  Four fakeregfile_128x64 macros for the partials
 =================  ========================================================
 
+The synthesized size at four lanes is about 79,500 cells per partition and
+46,000 for the spine (``runs/cell_counts.rst`` and the run records in
+``runs/``), against the plan's 27,000 and 14,000. The FP32 operators are
+most of it. Each partition holds six 24 x 24 multipliers (the score scale,
+the running sum's rescale and one rescale per lane) and six adders, and the
+spine four multipliers for the merge. Two lanes would come nearest the
+plan's size (67,636 cells), but they double the value phase, so a block at
+hd = 128 would take about 1,150 cycles against the goal of 640.
+``VALUE_LANES`` is therefore 4.
+
 2 Operation
 ===========
 

@@ -8,6 +8,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 rtl=${1:-rtl}
 build=build/partition/ingress_score
+mkdir -p $build
 status=0
 
 for lanes in 4 2 8; do

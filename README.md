@@ -78,7 +78,7 @@ bench.
 ## Open items
 
 - The partitions synthesize to three times the plan's cells (81,481 at four
-  lanes), mostly FP32 operators: seven 24 x 24 multipliers and six adders.
+  lanes), mostly FP32 operators: six 24 x 24 multipliers and six adders.
   `VALUE_LANES` is 4 although 2 lanes come nearest the plan's 27,000 cells,
   because two lanes double the value phase and miss the throughput goal of
   640 cycles a block.
