@@ -3,8 +3,9 @@
 # ============================================================================
 
 # SIGNOFF_MODE selects func or shift. Without it the flow gets flow mode,
-# which times func with scan_en left free, so that repair sees the shift
-# paths too. Times are in ps and loads in fF, as in the kit's Liberty.
+# which times func with scan_en under no case analysis, so that repair sees
+# the shift paths too. Times are in ps and loads in fF, as in the kit's
+# Liberty.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)

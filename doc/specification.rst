@@ -280,24 +280,24 @@ lanes (``runs/cell_counts.rst``) and the floorplan scripts in
 ===================  ============  =============================================
 Item                 Size          Derivation
 ===================  ============  =============================================
-Partition core       161.3 x       10,738 um2 of cells and 818 um2 for the
-                     177.4 um      scan flops, with 15% growth for taps, tree
+Partition core       159.5 x       10,463 um2 of cells and 809 um2 for the
+                     175.5 um      scan flops, with 15% growth for taps, tree
                                    and repair, and 1,592 um2 of macros, at 52%
-                                   utilization, give 28,619 um2 at the plan's
+                                   utilization, give 27,988 um2 at the plan's
                                    aspect of 1.1
-Partition die        165.6 x       The core with 2.16 um to the edge
-                     181.7 um
+Partition die        163.8 x       The core with 2.16 um to the edge
+                     179.8 um
 Spine width s        48.0 um       The 1,060 read data pins on the south edge
                                    on M3 and M5 tracks at 24.3 pins a micron,
                                    a 2 um gap for ``clk`` and 1 um at each side
-Channel              8.37 um       The largest under the 10 um limit that keeps
+Channel              8.10 um       The largest under the 10 um limit that keeps
                                    the north partitions on the M4 tracks and
                                    the die's top on the rows
-Die                  505.7 x       W = (2w + s) / 0.75 and H = 2h + channel, so
-                     371.8 um      that the north-east partition clears the
+Die                  500.9 x       W = (2w + s) / 0.75 and H = 2h + channel, so
+                     367.7 um      that the north-east partition clears the
                                    notch
-Notch                126.4 x       W/4 by H/3 at the north-east corner
-                     123.9 um
+Notch                125.2 x       W/4 by H/3 at the north-east corner
+                     122.6 um
 ===================  ============  =============================================
 
 The die is a rectangle in the database. The notch has no rows and is covered

@@ -29,11 +29,12 @@ foreach file [list $odb $config] {
 # ============================================================================
 # Targets
 # ============================================================================
-# The check runs on the placed design. The outline leaves 15% of the cell
-# area for taps, the tree and repair, about 7 points of utilization, and
-# most of the tree and hold buffers are still to come at placement.
+# The check runs on the placed design, before the tree and hold repair.
+# The outline leaves 15% of the cell area for that growth, so the placed
+# cells are judged with it added.
 set utilization_target    52.0
-set utilization_tolerance 7.0
+set utilization_tolerance 3.0
+set planned_growth        1.15
 set chain_count           [expr {$level eq "partition" ? 8 : 40}]
 set top_signal_layer      [expr {$level eq "partition" ? "M6" : "M7"}]
 set edge_tolerance        0.5
@@ -115,11 +116,15 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit_level} {
-            incr high_nets
-            break
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+            if {[[$decoder getLayer] getRoutingLevel] > $limit_level} {
+                incr high_nets
+                break
+            }
         }
     }
 }
@@ -141,20 +146,28 @@ proc macro_insts {block} {
 }
 
 if {$level eq "partition"} {
-    set used 0.0
+    set cells 0.0
+    set macros 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isFiller]} {
             continue
         }
-        set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+        set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+        if {[$master isBlock]} {
+            set macros [expr {$macros + $area}]
+        } else {
+            set cells [expr {$cells + $area}]
+        }
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-    set utilization [expr {100.0 * $used / $core_area}]
-    puts [format "utilization %.1f%% of %.0f um2 core" $utilization $core_area]
-    if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-        miss [format "utilization %.1f%%, outside %.0f +/- %.0f%%" \
-            $utilization $utilization_target $utilization_tolerance]
+    set placed [expr {100.0 * ($cells + $macros) / $core_area}]
+    set planned [expr {100.0 * ($planned_growth * $cells + $macros) / $core_area}]
+    puts [format "utilization %.1f%% placed, %.1f%% with the planned growth, of %.0f um2 core" \
+        $placed $planned $core_area]
+    if {abs($planned - $utilization_target) > $utilization_tolerance} {
+        miss [format "utilization %.1f%% with the planned growth, outside %.0f +/- %.0f%%" \
+            $planned $utilization_target $utilization_tolerance]
     }
 }
 

@@ -5,12 +5,13 @@
 # ============================================================================
 # Outline
 # ============================================================================
-# Synthesis at four lanes gives 10,463 um2 of standard cells, 11,090 of
-# them flip-flops, and 1,592 um2 of macros (4 x 280.9 + 2 x 234.1). The
-# scan flops add 0.073 um2 each, 809 um2 in all. Taps, the tree and repair
-# add about 15% to the cells, so 52% utilization needs
-# (1.15 x 11,272 + 1,592) / 0.52 = 27,988 um2 of core. At the plan's aspect
-# of 1.1 the core is 159.5 x 175.5 um, with 2.16 um to the die edge.
+# Synthesis at four lanes (RTL of commit 558f37c) gives 10,463 um2 of
+# standard cells, 11,090 of them flip-flops, and 1,592 um2 of macros
+# (4 x 280.9 + 2 x 234.1). The scan flops add 0.073 um2 each, 809 um2 in
+# all. Taps, the tree and repair add about 15% to the cells, so 52%
+# utilization needs (1.15 x 11,272 + 1,592) / 0.52 = 27,988 um2 of core.
+# At the plan's aspect of 1.1 the core is 159.5 x 175.5 um, with 2.16 um
+# to the die edge.
 # flow/asu_partition/config.mk reads die_area and core_area from here.
 set die_area  {0 0 163.836 179.82}
 set core_area {2.16 2.16 161.676 177.66}

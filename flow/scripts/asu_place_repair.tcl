@@ -11,6 +11,11 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Every supply pin reaches the grid, now that the tie cells are legal
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 # ============================================================================
 # Report at the slow corner
 # ============================================================================

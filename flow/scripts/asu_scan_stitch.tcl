@@ -2,15 +2,15 @@
 # asu_scan_stitch.tcl : stitch eight scan chains by placed location
 # ============================================================================
 # Chain k runs from scan_in[k] to scan_out[k] through one vertical band of
-# the core, south to north, in rows of alternating direction. SDFH has QN
-# only, so every stage inverts the shifted bit. The design has one clock
-# and registers its reset in it, so no chain can end on a synchronizer.
+# the core, south to north, in rows of alternating direction, between the
+# two flops nearest its pins. SDFH has QN only, so every stage inverts the
+# shifted bit. The design has one clock and registers its reset in it, so
+# no chain can end on a synchronizer.
 
 set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 8
 set row_height  [expr {round(2.16 * $dbu)}]
-
 
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
@@ -18,6 +18,23 @@ proc port_net {block name} {
         error "scan stitch: no port $name"
     }
     return [$bterm getNet]
+}
+
+# Index of the flop nearest the pin, in a list of {x y inst}
+proc nearest_to_pin {block flops pin_name} {
+    set pin_box [[lindex [[$block findBTerm $pin_name] getBPins] 0] getBBox]
+    set best -1
+    set index 0
+    foreach flop $flops {
+        lassign $flop x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$best < 0 || $distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    return $best
 }
 
 # Inside the core, a few microns from the pin; detailed placement legalizes it
@@ -44,10 +61,24 @@ foreach inst [$block getInsts] {
         lappend flops [list $x $y $inst]
     }
 }
-set total [llength $flops]
-if {$total < $chain_count} {
-    error "scan stitch: only $total scan flops"
+if {[llength $flops] < 3 * $chain_count} {
+    error "scan stitch: only [llength $flops] scan flops"
 }
+
+# The flops nearest each chain's pins start and end it, because the port
+# paths are timed in func against the port budgets. The long hops then lie
+# inside the chains, where only shift timing binds.
+set chain_start {}
+set chain_end {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    foreach {pin ends} [list "scan_in\[$k\]" chain_start "scan_out\[$k\]" chain_end] {
+        set index [nearest_to_pin $block $flops $pin]
+        dict set $ends $k [lindex $flops $index 2]
+        set flops [lreplace $flops $index $index]
+    }
+}
+
+set total [llength $flops]
 set flops [lsort -integer -index 0 $flops]
 
 # ============================================================================
@@ -73,6 +104,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend chain [lindex $entry 2]
     }
+
+    set chain [concat [list [dict get $chain_start $k]] $chain [list [dict get $chain_end $k]]]
 
     # Scan input through a buffer beside its pin
     set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]

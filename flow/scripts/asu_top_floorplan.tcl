@@ -52,10 +52,17 @@ proc dbu_of {value} {
 # ============================================================================
 # The die stays a rectangle in the database. The notch loses its rows and
 # is covered by a hard placement blockage and by routing obstructions on
-# every routing layer, so nothing is placed, routed or powered there.
+# every routing layer, so nothing is placed, routed or powered there. The
+# rows along the die's south and north edges and along the notch's south
+# edge are cut as well, because a followpin on such an edge gets no via.
+set row_height 0.27
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= [dbu_of $notch_ly] || [$box xMax] <= [dbu_of $notch_lx]} {
+    if {[$box yMin] == [dbu_of $die_ly] || [$box yMax] == [dbu_of $die_uy]} {
+        odb::dbRow_destroy $row
+        continue
+    }
+    if {[$box yMax] <= [dbu_of [expr {$notch_ly - $row_height}]] || [$box xMax] <= [dbu_of $notch_lx]} {
         continue
     }
     set name   [$row getName]
