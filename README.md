@@ -10,11 +10,12 @@ partitions (`asu_partition`, one per bank group) around a spine
 and full scan, in ASAP7. The block is not signed off yet: it is placed at
 both levels, and clock trees, routing and the sign-off run are open.
 
-![Placed partition, run P1](runs/partition_place.png)
+![Placed partition](runs/partition_place.png)
 
-The placed partition of run P1 (165.6 x 181.7 um): accumulator macros in
-back-to-back pairs on the south edge, query macros on the north edge, every
-port on the east (spine) edge.
+A placed partition (run P1, 165.6 x 181.7 um; runs P3 and P4 use the
+derived 163.8 x 179.8 um outline): accumulator macros in back-to-back pairs
+on the south edge, query macros on the north edge, every port on the east
+(spine) edge.
 
 ## Documents
 
@@ -29,28 +30,33 @@ port on the east (spine) edge.
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-Figures come from commit 2f29513 plus the RTL of commit 0f0529c where noted,
-and from the runs named.
+Placement figures come from runs P4 (partition) and T5 (top) in `runs/`, on
+the RTL of commit 8493655 with the flow of commit 2cec6a0. Slack is at SS
+with 5% OCV, 30 ps setup uncertainty, scan flops and clock gates in, and
+ideal clocks, since no clock tree is built yet.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Clock, setup at SS with 5% OCV and 30 ps uncertainty | 1.0 GHz, WNS >= 0 | partition placed: +69.8 ps | run P1 | placed only |
-| Clock, top level | 1.0 GHz | see run T1 | run T1 | placed only |
-| Hold uncertainty | 8 ps | in the SDC | `constraints/` | set |
-| Input delay, read data / packets | 350 / 450 ps | in the SDC, from the mean clock arrival | `signoff --early` | set |
-| Output delay, results and errors | 500 ps | in the SDC | `signoff --early` | set |
-| Throughput, hd 128 | <= 640 cycles a block | 638 (`FIGURE block_cycles`) | bench `+test=workload` | met |
-| Cells per partition | plan 27,000, ceiling 54,000 | 81,481 at 4 lanes (synthesis) | `runs/cell_counts.rst` | over |
-| Cells of the spine | plan 14,000, ceiling 28,000 | 45,960 (synthesis, with buffers) | run T1 | over |
-| Partition utilization | 52% | 47.7% at global placement | run P1 | open |
-| Channels between partitions | <= 10 um | 8.37 um | `flow/scripts/asu_top_floorplan.tcl` | met |
-| SLVT share | <= 32% of cells | 26.9% of placed cells | run P1 | placed only |
-| Insertion delay | <= 590 ps | not built | | open |
-| Skew through the hierarchy | <= 100 ps | not built | | open |
-| H-tree tap arrival spread | <= 15 ps | not built | | open |
-| Hold buffers | < 10% of cell area | not built | | open |
+| Setup at SS, partition | 1.0 GHz, WNS >= 0 | +99.3 ps placed | run P4 | placed only |
+| Setup at SS, top | 1.0 GHz, WNS >= 0 | -0.7 ps placed (one endpoint in a merge multiplier) | run T5 | placed only |
+| Hold at SS and FF, 8 ps uncertainty | WNS >= 0 | not run (no clock tree) | | open |
+| Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival, passes `signoff --early` | `constraints/` | set |
+| Output delay, results and errors | 500 ps | as above | `constraints/` | set |
+| Throughput at hd 128 | <= 640 cycles a block | 638 (`FIGURE block_cycles`) | bench `+test=workload` | met |
+| Cells per partition | plan 27,000, ceiling 54,000 | 79,449 at 4 lanes | `runs/cell_counts.rst` | over |
+| Cells of the spine | plan 14,000, ceiling 28,000 | 43,834 | `runs/cell_counts.rst` | over |
+| Cells of the block | about 122,000 | 361,630 | `runs/cell_counts.rst` | over |
+| Partition utilization | 52% | 44.5% placed, 50.3% with the planned 15% growth | run P4 | placed only |
+| Channels between partitions | <= 10 um | 8.1 um | `flow/scripts/asu_top_floorplan.tcl` | met |
+| SLVT share | <= 32% of cells | partition 20.1% (run P3), top 14.6% (run T5) | runs P3, T5 | placed only |
+| Insertion delay | <= 590 ps | no tree built | | open |
+| Skew through the hierarchy | <= 100 ps | no tree built | | open |
+| H-tree tap arrival spread | <= 15 ps | no tree built | | open |
+| Hold buffers | < 10% of cell area | no hold repair run | | open |
 | Static IR drop | <= 3% per rail (1% partition, 2% top) | not run | | open |
-| Read data to partition input register | <= 4 cycles | 3 registers by construction | `doc/specification.rst` 2.3 | met |
+| Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
+| Mutants, all modules / control | 85% / 70% | 26 of 30 / 15 of 20 at the top | `signoff --only mutants` | met |
+| Coverage, lines / branches | 90% / 90% | 99.7% / 98.8% before exclusions | `signoff --only coverage` | met |
 
 ## Using the repository
 
@@ -77,7 +83,7 @@ bench.
 
 ## Open items
 
-- The partitions synthesize to three times the plan's cells (81,481 at four
+- The partitions synthesize to three times the plan's cells (79,449 at four
   lanes), mostly FP32 operators: six 24 x 24 multipliers and six adders.
   `VALUE_LANES` is 4 although 2 lanes come nearest the plan's 27,000 cells,
   because two lanes double the value phase and miss the throughput goal of
