@@ -17,7 +17,7 @@ before edge *c* + 1.
 =================
 
 The ports of ``asu_top`` are listed below. Budgets count from the mean clock
-arrival at the registers, as ``doc/specification.rst`` section 6 derives.
+arrival at the registers, as ``doc/specification.rst`` section 5 gives.
 
 ====================  =====  ===  ==================  ==========================
 Port                  Width  Dir  Edge                Budget in ``func``

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. runs/README.rst : table of flow and sign-off runs
+.. runs/README.rst : table of flow runs
 .. ===========================================================================
 
 ====================
@@ -8,49 +8,128 @@ Morioka-ASU Runs
 
 Each flow run that decided something is listed below, failed ones too, with
 the stage that it reached. Slack is at SS with 5% OCV, 30 ps setup
-uncertainty, scan flops and clock gates in, before the clock tree (ideal
-clocks), unless the row says otherwise. Area is the standard-cell area from
-the flow's own report. A record of each run is in the file that the last
-column names.
+uncertainty, scan flops and clock gates in, and ideal clocks, since no
+clock tree has been built. Hold, global-route overflow and DRC are not run
+before routing, so those columns say so. Cells count the placed standard
+cells without taps. The RTL and flow of each run are given in its record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 7 12 9 12 9 9 8 9 8 10 12
+   :widths: 6 10 10 9 9 8 8 8 10 22
 
    * - Run
-     - Level, commit
+     - Level
      - Stage
      - WNS (ps)
      - TNS (ps)
      - Hold
      - Overflow
      - DRC
-     - Area um2
      - Cells
      - Record
    * - P1
-     - partition, 5b44cfe+
+     - partition
      - placed
      - +69.8
      - 0
      - not run
      - not run
      - not run
-     - 13,372
      - 80,855
      - ``p1_partition_place.rst``
-   * - T1
-     - top, 5b44cfe+
+   * - P2
+     - partition
      - placed
-     - see record
-     - see record
+     - +78.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``p3_partition_place.rst``
+   * - P3
+     - partition
+     - placed
+     - +93.8
+     - 0
      - not run
      - not run
      - not run
      - see record
-     - 45,960
+     - ``p3_partition_place.rst``
+   * - P4
+     - partition
+     - placed
+     - +99.3
+     - 0
+     - not run
+     - not run
+     - not run
+     - 75,691
+     - ``p4_partition_place.rst``
+   * - P5
+     - partition
+     - placed
+     - +73.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - see record
+     - ``p5_partition_density.rst``
+   * - T1
+     - top
+     - stopped in placement repair
+     - -336
+     - see record
+     - not run
+     - not run
+     - not run
+     - not taken
      - ``t1_top_place.rst``
+   * - T2
+     - top
+     - placed
+     - -7.5
+     - -14.4
+     - not run
+     - not run
+     - not run
+     - not taken
+     - ``t2_top_place.rst``
+   * - T3
+     - top
+     - placed
+     - -9.9
+     - -14.6
+     - not run
+     - not run
+     - not run
+     - not taken
+     - ``t2_top_place.rst``
+   * - T4
+     - top
+     - placed, supply check failed
+     - +2.4
+     - 0
+     - not run
+     - not run
+     - not run
+     - 45,745
+     - ``t2_top_place.rst``, ``t5_top_place.rst``
+   * - T5
+     - top
+     - placed
+     - -0.7
+     - -0.7
+     - not run
+     - not run
+     - not run
+     - 45,700
+     - ``t5_top_place.rst``
 
-The synthesized cell counts per unit at 2, 4 and 8 lanes are in
+P1 ran on the RTL of the working tree just before commit e739080. The
+synthesized cell counts per unit at 2, 4 and 8 lanes are in
 ``cell_counts.rst``. The layout picture ``partition_place.png`` is the
-placed partition of run P1, drawn by ``flow/scripts/asu_layout_picture.py``.
+placed partition of run P1, drawn with ``make partition-picture``
+(``flow/scripts/asu_layout_picture.py``).

@@ -32,6 +32,8 @@ Total negative slack                   0                 0
 Utilization placed / with 15% growth   44.5% / 50.3%     44.5% / 50.3%
 First and last flops of chain 0        band ends         ``pt_data[7]``, ``cmd_data_q[45]``
 Supply check after placement           not run           every shape connected
+Placed cells, taps aside               75,687            75,691
+SLVT share of placed cells             20.1%             20.1%
 =====================================  ================  ================
 
 ::
@@ -40,6 +42,10 @@ Supply check after placement           not run           every shape connected
     [INFO PSM-0040] All shapes on net VSS are connected.
     utilization 44.5% placed, 50.3% with the planned growth, of 27995 um2 core
     check_floorplan: every target met
+
+``signoff run signoff/asu_partition.toml --early`` on P4's ``3_place.odb``
+passed lock, placement (taps), exceptions, constrained and sdc on 45,794
+timed endpoints, with SIGNOFF PARTIAL as its verdict.
 
 3 Not checked
 =============

@@ -64,7 +64,10 @@ SLVT share                           14.6%             14.6%
 
 The one violating endpoint is in the first stage of a spine multiplier,
 from the factor register of the merge, and the next two are within 0.5 ps
-of zero. ``flow/check_floorplan.tcl`` passed on T5's ``3_place.odb``.
+of zero. ``flow/check_floorplan.tcl`` passed on T5's ``3_place.odb``, and
+``signoff run signoff/asu_top.toml --early`` on it passed lock, placement
+(taps), exceptions, constrained and sdc on 33,762 timed endpoints, with
+SIGNOFF PARTIAL as its verdict.
 
 4 Not checked
 =============
