@@ -131,5 +131,5 @@ cells without taps. The RTL and flow of each run are given in its record.
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in
 ``cell_counts.rst``. The layout picture ``partition_place.png`` is the
-placed partition of run P1, drawn with ``make partition-picture``
+placed partition of run P4, drawn with ``make partition-picture``
 (``flow/scripts/asu_layout_picture.py``).

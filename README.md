@@ -10,12 +10,11 @@ partitions (`asu_partition`, one per bank group) around a spine
 and full scan, in ASAP7. The block is not signed off yet: it is placed at
 both levels, and clock trees, routing and the sign-off run are open.
 
-![Placed partition](runs/partition_place.png)
+![Placed partition, run P4](runs/partition_place.png)
 
-A placed partition (run P1, 165.6 x 181.7 um; runs P3 and P4 use the
-derived 163.8 x 179.8 um outline): accumulator macros in back-to-back pairs
-on the south edge, query macros on the north edge, every port on the east
-(spine) edge.
+The placed partition of run P4 (163.8 x 179.8 um): accumulator macros in
+back-to-back pairs on the south edge, query macros on the north edge, every
+port on the east (spine) edge.
 
 ## Documents
 
