@@ -46,7 +46,7 @@ Port                  Width  Dir  Edge                Budget in ``func``
 ====================  =====  ===  ==================  ==========================
 
 The read data ports exist for g = 0 to 3, and bank group g is served by
-``u_partition<g>``. ``pkt_first`` is an addition to the plan's port list
+``u_partition<g>``. ``pkt_first`` is an addition to the first port list
 (review finding S2 in ``doc/design_review.rst``). Scan chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are the spine's, and chains
 8 + 8g to 15 + 8g belong to ``u_partition<g>``. ``scan_en`` is 0 in ``func``

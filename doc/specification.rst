@@ -58,12 +58,12 @@ Unit               Function
 =================  ========================================================
 
 The synthesized size at four lanes is about 79,500 cells per partition and
-46,000 for the spine (``runs/cell_counts.rst`` and the run records in
-``runs/``), against the plan's 27,000 and 14,000. The FP32 operators are
+43,800 for the spine (``runs/cell_counts.rst`` and the run records in
+``runs/``), against the first estimates of 27,000 and 14,000. The FP32 operators are
 most of it. Each partition holds six 24 x 24 multipliers (the score scale,
 the running sum's rescale and one rescale per lane) and six adders, and the
 spine four multipliers for the merge. Two lanes would come nearest the
-plan's size (67,636 cells), but they double the value phase, so a block at
+estimate (65,655 cells), but they double the value phase, so a block at
 hd = 128 would take about 1,150 cycles against the goal of 640.
 ``VALUE_LANES`` is therefore 4.
 
@@ -283,7 +283,7 @@ Item                 Size          Derivation
 Partition core       159.5 x       10,463 um2 of cells and 809 um2 for the
                      175.5 um      scan flops, with 15% growth for taps, tree
                                    and repair, and 1,592 um2 of macros, at 52%
-                                   utilization, give 27,988 um2 at the plan's
+                                   utilization, give 27,988 um2 at an
                                    aspect of 1.1
 Partition die        163.8 x       The core with 2.16 um to the edge
                      179.8 um

@@ -42,8 +42,8 @@ ideal clocks, since no clock tree is built yet.
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival, passes `signoff --early` | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
 | Throughput at hd 128 | <= 640 cycles a block | 638 (`FIGURE block_cycles`) | bench `+test=workload` | met |
-| Cells per partition | plan 27,000, ceiling 54,000 | 79,449 at 4 lanes | `runs/cell_counts.rst` | over |
-| Cells of the spine | plan 14,000, ceiling 28,000 | 43,834 | `runs/cell_counts.rst` | over |
+| Cells per partition | estimate 27,000, ceiling 54,000 | 79,449 at 4 lanes | `runs/cell_counts.rst` | over |
+| Cells of the spine | estimate 14,000, ceiling 28,000 | 43,834 | `runs/cell_counts.rst` | over |
 | Cells of the block | about 122,000 | 361,630 | `runs/cell_counts.rst` | over |
 | Partition utilization | 52% | 44.5% placed, 50.3% with the planned 15% growth | run P4 | placed only |
 | Channels between partitions | <= 10 um | 8.1 um | `flow/scripts/asu_top_floorplan.tcl` | met |
@@ -82,9 +82,9 @@ bench.
 
 ## Open items
 
-- The partitions synthesize to three times the plan's cells (79,449 at four
+- The partitions synthesize to three times the first estimate (79,449 at four
   lanes), mostly FP32 operators: six 24 x 24 multipliers and six adders.
-  `VALUE_LANES` is 4 although 2 lanes come nearest the plan's 27,000 cells,
+  `VALUE_LANES` is 4 although 2 lanes come nearest the estimate of 27,000 cells,
   because two lanes double the value phase and miss the throughput goal of
   640 cycles a block.
 - Clock trees, the H-tree script, routing, GDS, the hand-off views, flat
