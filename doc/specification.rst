@@ -264,6 +264,27 @@ Every top port is registered next to its pin, and every partition port on
 both sides of the boundary, so each budget covers one wire and at most a few
 buffers.
 
+The constraints hold the exceptions below and no other. Each SDC reads
+``SIGNOFF_MODE`` (``func`` or ``shift``), and without it gives the flow's
+own mode for placement and repair.
+
+=====================================  ========  ===========================
+Exception                              Modes     Reason
+=====================================  ========  ===========================
+``set_case_analysis 0`` on ``scan_en``  func      The enable is held low in
+                                                 functional operation
+``set_case_analysis 1`` on ``scan_en``  shift     The enable is held high
+                                                 while the chains shift
+10-cycle multicycle from ``scan_en``   flow      In the flow's mode the
+                                                 enable has no case
+                                                 analysis, so that repair
+                                                 sees the shift paths. Its
+                                                 real timing is the shift
+                                                 mode's 10 ns, and neither
+                                                 sign-off mode carries this
+                                                 exception.
+=====================================  ========  ===========================
+
 6 Floorplan
 ===========
 
