@@ -48,10 +48,10 @@ replaced by the largest finite BF16 value of its sign (``0x7F7F`` or
 3 Exponential
 =============
 
-E(x) approximates exp(-|x|), and the sign of x is ignored. Every call in the
+E(x) approximates exp(-abs(x)), and the sign of x is ignored. Every call in the
 design has x <= 0.
 
-1. y = mul(|x|, 0x3FB8AA3B), the FP32 word nearest log2(e).
+1. y = mul(abs(x), 0x3FB8AA3B), the FP32 word nearest log2(e).
 2. If y is 126 or more (word ``0x42FC0000`` or above), E(x) = +0.
 3. Y = floor(y 2^16), an integer below 126 2^16.
 4. W = -Y as a two's-complement number with 16 fraction bits. The integer

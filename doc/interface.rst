@@ -133,14 +133,14 @@ Each bank group port carries one beat of 256 bits with an 8-bit tag when
 ``rd<g>_valid`` is high. A beat can't be refused. Element *e* of a beat is
 ``rd<g>_data[8e+7:8e]``. The tag is defined below.
 
-====  =======  ================================================
-Bit   Field    Meaning
-====  =======  ================================================
-[7]   gen      Generation bit of the request
-[6:4] slot     Slot number
-[3]   kind     0 for a key beat, 1 for a value beat
-[2:0] seq      Beat number within the block's key or value phase, modulo 8
-====  =======  ================================================
+=====  =======  ================================================
+Bits   Field    Meaning
+=====  =======  ================================================
+[7]    gen      Generation bit of the request
+[6:4]  slot     Slot number
+[3]    kind     0 for a key beat, 1 for a value beat
+[2:0]  seq      Beat number within the block's key or value phase, modulo 8
+=====  =======  ================================================
 
 A bank group sends each block of a request as 16 key rows and then 16 value
 rows, row by row, with hd/32 beats a row. Beat *b* of a row holds elements

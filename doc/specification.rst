@@ -248,17 +248,17 @@ Sign-off is at SS (0.63 V, 100 C) for setup and at SS and FF for hold, with
 uncertainty. Port budgets count from the mean clock arrival at the
 registers.
 
-===========================  ===========  =========================
-Interface                    Budget       Remaining in the block
-===========================  ===========  =========================
-Read data inputs             350 ps       620 ps to the pin register
+============================  ===========  ===========================
+Interface                     Budget       Remaining in the block
+============================  ===========  ===========================
+Read data inputs              350 ps       620 ps to the pin register
 Packet inputs, ``res_ready``  450 ps       520 ps
-``rst_n``                    450 ps       520 ps
-Result and error outputs     500 ps       470 ps from the register
-Partition inputs             300 ps       670 ps
-Partition outputs            400 ps       570 ps
-Scan ports in ``shift``      3.0 ns       6.97 ns
-===========================  ===========  =========================
+``rst_n``                     450 ps       520 ps
+Result and error outputs      500 ps       470 ps from the register
+Partition inputs              300 ps       670 ps
+Partition outputs             400 ps       570 ps
+Scan ports in ``shift``       3.0 ns       6.97 ns
+============================  ===========  ===========================
 
 Every top port is registered next to its pin, and every partition port on
 both sides of the boundary, so each budget covers one wire and at most a few
@@ -268,22 +268,22 @@ The constraints hold the exceptions below and no other. Each SDC reads
 ``SIGNOFF_MODE`` (``func`` or ``shift``), and without it gives the flow's
 own mode for placement and repair.
 
-=====================================  ========  ===========================
-Exception                              Modes     Reason
-=====================================  ========  ===========================
+======================================  ========  ===========================
+Exception                               Modes     Reason
+======================================  ========  ===========================
 ``set_case_analysis 0`` on ``scan_en``  func      The enable is held low in
-                                                 functional operation
+                                                  functional operation
 ``set_case_analysis 1`` on ``scan_en``  shift     The enable is held high
-                                                 while the chains shift
-10-cycle multicycle from ``scan_en``   flow      In the flow's mode the
-                                                 enable has no case
-                                                 analysis, so that repair
-                                                 sees the shift paths. Its
-                                                 real timing is the shift
-                                                 mode's 10 ns, and neither
-                                                 sign-off mode carries this
-                                                 exception.
-=====================================  ========  ===========================
+                                                  while the chains shift
+10-cycle multicycle from ``scan_en``    flow      In the flow's mode the
+                                                  enable has no case
+                                                  analysis, so that repair
+                                                  sees the shift paths. Its
+                                                  real timing is the shift
+                                                  mode's 10 ns, and neither
+                                                  sign-off mode carries this
+                                                  exception.
+======================================  ========  ===========================
 
 6 Floorplan
 ===========

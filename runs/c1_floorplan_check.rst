@@ -2,9 +2,9 @@
 .. c1_floorplan_check.rst : the floorplan check on bad inputs
 .. ===========================================================================
 
-=====================================
+======================================
 Check C1: Floorplan Check on Bad Input
-=====================================
+======================================
 
 ``flow/check_floorplan.tcl`` holds a placed database and the flow settings
 to the floorplan and scan targets (utilization, keep-outs, pin sides, macro
