@@ -77,6 +77,16 @@ cells without taps. The RTL and flow of each run are given in its record.
      - not run
      - see record
      - ``p5_partition_density.rst``
+   * - P6
+     - partition
+     - stock clock tree
+     - +31.8
+     - 0
+     - -202.6 (SS)
+     - not run
+     - not run
+     - see record
+     - ``p6_partition_cts.rst``
    * - T1
      - top
      - stopped in placement repair
