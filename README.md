@@ -80,6 +80,14 @@ bench.
 | `make cell-counts` | synthesis at 2, 4 and 8 lanes and the table in `runs/` |
 | `make ci` | what `.ci/run` runs |
 
+`.ci/run` runs `make ci-tests` (the tests above, `signoff --only
+lock,design,bench` and `--only mutants` at both levels) beside `make
+ci-flow` (the partition through placement, `flow/check_floorplan.tcl` on
+the placed partition, and `signoff --early` on the placed partition and the
+synthesized top). It takes about 45 minutes on this machine, most of it in
+the partition's synthesis and placement and in the two mutant runs, which
+is over the 20 minutes aimed at.
+
 ## Open items
 
 - The partitions synthesize to three times the first estimate (79,449 at four
