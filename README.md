@@ -84,7 +84,7 @@ bench.
 lock,design,bench` and `--only mutants` at both levels) beside `make
 ci-flow` (the partition through placement, `flow/check_floorplan.tcl` on
 the placed partition, and `signoff --early` on the placed partition and the
-synthesized top). It takes about 45 minutes on this machine, most of it in
+synthesized top). It took 38 minutes in a clean clone on this machine, most of it in
 the partition's synthesis and placement and in the two mutant runs, which
 is over the 20 minutes aimed at.
 
