@@ -45,6 +45,7 @@ ideal clocks, since no clock tree is built yet.
 | Cells per partition | estimate 27,000, ceiling 54,000 | 79,449 at 4 lanes | `runs/cell_counts.rst` | over |
 | Cells of the spine | estimate 14,000, ceiling 28,000 | 43,834 | `runs/cell_counts.rst` | over |
 | Cells of the block | about 122,000 | 361,630 | `runs/cell_counts.rst` | over |
+| signoff size check (1.5 x ceiling, buffers and ties aside) | 81,000 / 42,000 | 73,137 / 40,802 logic cells | `signoff --only size` at both levels | met |
 | Partition utilization | 52% | 44.5% placed, 50.3% with the planned 15% growth | run P4 | placed only |
 | Channels between partitions | <= 10 um | 8.1 um | `flow/scripts/asu_top_floorplan.tcl` | met |
 | SLVT share | <= 32% of cells | partition 20.1% (run P3), top 14.6% (run T5) | runs P3, T5 | placed only |
