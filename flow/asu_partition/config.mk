@@ -64,6 +64,13 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
 
+# Design repair keeps a margin under the SDC's 320 ps slew and the
+# Liberty capacitance limits. Without it, 65 pins of the routed partition
+# came over the slew limit at SS, to 427 ps on one u_score/u_scale net
+# (run P7, sign-off S2), since repair had judged them on global routes.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # ============================================================================
 # Clock tree
 # ============================================================================

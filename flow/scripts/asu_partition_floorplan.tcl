@@ -6,15 +6,17 @@
 # Outline
 # ============================================================================
 # Synthesis at four lanes (RTL of commit 558f37c) gives 10,463 um2 of
-# standard cells, 11,090 of them flip-flops, and 1,592 um2 of macros
-# (4 x 280.9 + 2 x 234.1). The scan flops add 0.073 um2 each, 809 um2 in
-# all. Taps, the tree and repair add about 15% to the cells, so 52%
-# utilization needs (1.15 x 11,272 + 1,592) / 0.52 = 27,988 um2 of core.
-# At the plan's aspect of 1.1 the core is 159.5 x 175.5 um, with 2.16 um
-# to the die edge.
+# standard cells and 1,592 um2 of macros (4 x 280.9 + 2 x 234.1). The
+# first outline planned 15% growth for taps, the tree and repair, and
+# came out at 48.3% as routed of a 27,995 um2 core (run P7, about
+# 13,520 um2 of cells and macros), a growth of about 10% over placement.
+# The core is sized from that routed area for 52%: 13,520 / 0.52 =
+# 26,000 um2. At the plan's aspect
+# of 1.1 the core is 153.738 x 169.020 um (2,847 sites by 626 rows), with
+# 2.16 um to the die edge.
 # flow/asu_partition/config.mk reads die_area and core_area from here.
-set die_area  {0 0 163.836 179.82}
-set core_area {2.16 2.16 161.676 177.66}
+set die_area  {0 0 158.058 173.34}
+set core_area {2.16 2.16 155.898 171.18}
 
 set block  [ord::get_db_block]
 set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]

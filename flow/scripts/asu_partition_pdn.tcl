@@ -30,8 +30,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ============================================================================
 # Register file macros
 # ============================================================================
-# The macros' rails are M4 bars across their width. The core's M5 straps
-# cross them and are joined by vias.
+# The macros' rails are M4 bars across their width. With the core's M5
+# straps alone, 5.4 um apart, a macro's bars met one or two straps, and
+# the drop at a query macro was 1.25% on VDD and 1.31% on VSS against the
+# partition's 1% share (run P7, sign-off S2). The macro grid crosses each
+# macro with its own M5 straps every 1.08 um, joined to the bars below
+# and to the core's M6 straps above.
 set macro_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -42,4 +46,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
     -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.300
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
