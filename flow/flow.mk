@@ -141,9 +141,24 @@ cell-counts: top-synth
 # ============================================================================
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-check top-early
 
+# From the tree on, the top may use the kit's hold buffers HB1xp67 to
+# HB4xp67, which the platform's *xp* entry bars with the other small cells.
+# Every input port has a hold budget of 0 ps from the register nearest the
+# mean clock arrival, and with plain buffers hold repair stopped at the
+# buffer limit after 10,782 of them (RSZ-0060, run T8). The other *xp*
+# cells stay barred by name.
+FLOW_XP_CELLS = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5 AOI222xp33 \
+    AOI22xp33 AOI22xp5 AOI311xp33 AOI31xp33 AOI31xp67 AOI321xp33 AOI322xp5 AOI32xp33 AOI331xp33 \
+    AOI332xp33 AOI333xp33 AOI33xp33 FILLERxp5 HAxp5 INVxp33 INVxp67 MAJIxp5 NAND2xp33 NAND2xp5 \
+    NAND2xp67 NAND3xp33 NAND4xp25 NAND4xp75 NAND5xp2 NOR2xp33 NOR2xp67 NOR3xp33 NOR4xp25 NOR4xp75 \
+    NOR5xp2 O2A1O1Ixp33 O2A1O1Ixp5 OAI211xp5 OAI21xp33 OAI21xp5 OAI221xp5 OAI222xp33 OAI22xp33 \
+    OAI22xp5 OAI311xp33 OAI31xp33 OAI31xp67 OAI321xp33 OAI322xp33 OAI32xp33 OAI331xp33 OAI332xp33 \
+    OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
+TOP_LAYOUT_DONT_USE = *x1p*_ASAP7* $(foreach cell,$(FLOW_XP_CELLS),$(cell)_ASAP7*) SDF* ICG* DFFHQx4_ASAP7_75t_*
+
 TOP_PLACE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR)
-TOP_ROUTE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_GRT_VIEW_DIR)
-TOP_FINAL_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR)
+TOP_ROUTE_FLOW  = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_GRT_VIEW_DIR)
+TOP_FINAL_FLOW  = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR)
 
 top-synth: $(PARTITION_PLACE_VIEWS)
 	$(TOP_PLACE_FLOW) synth

@@ -76,21 +76,24 @@ export POST_CTS_TCL           = flow/scripts/asu_top_cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ASU_SDC                = $(SDC_FILE)
 export ASU_PARTITION_CLOCK    = $(VIEWS)/asu_partition_clock.tcl
-export CTS_ARGS              ?= -sink_clustering_enable
+# Leaf clusters of at most 12 registers within 30 um: with the builder's
+# own sizes, leaves of 13 to 22 registers had up to 94 ps of slew at SS
+# (T5 layout, against 60 ps at TT at sign-off).
+export CTS_ARGS              ?= -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30
 export HOLD_SLACK_MARGIN      = 15
 export ASU_ROUTING_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
-# Timing repair is left out at the tree and at global routing for now.
-# The hub's trees come 80 to 150 ps after the others, and hold repair then
-# stops at the buffer limit (RSZ-0060), so the layout is routed without it
-# until the hub is fed from its own arm.
-export ASU_CTS_REPAIR          = 0
-export SKIP_INCREMENTAL_REPAIR = 1
-
-# The kit has no antenna rules, and without the repair above the antenna
-# step finds no routing after the incremental route (ANT-0008).
-export SKIP_ANTENNA_REPAIR = 1
+# The kit has no antenna rules, so the antenna step is left out. After an
+# incremental route the stage can leave the database without its global
+# routes, so the detailed router reads the stage's guides back if so.
+export SKIP_ANTENNA_REPAIR  = 1
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
+
+# Design repair keeps a margin under the SDC's 320 ps slew and the
+# Liberty capacitance limits: routed without repair, 773 pins came over
+# the slew limit, to 3.8 ns (run T7).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # ============================================================================
 # Routing

@@ -206,6 +206,24 @@ if {[catch {source $sdc} message]} {
     verdict 0 "constraints $sdc: $message"
     finish
 }
+# In shift, scan_en is held at 1, and the timer passes no rising edge
+# through a clock gate whose test enable is held at 1, which would leave
+# every register behind a gate unclocked. The hold moves from the port to
+# the scan flops' own SE pins, and the gates' test enables stay free, so
+# that each gate passes the clock as it does with its test enable high.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    set scan_selects {}
+    foreach cell [get_cells -hierarchical -filter "ref_name =~ SDF*"] {
+        lappend scan_selects [get_pins [get_full_name $cell]/SE]
+    }
+    if {![llength $scan_selects]} {
+        verdict 0 "constraints: shift mode found no scan flop"
+        finish
+    }
+    set_case_analysis 1 $scan_selects
+    puts "NOTE  shift: scan_en held at 1 on [llength $scan_selects] scan flops' SE pins, clock gates' SE left free"
+}
 set_propagated_clock [all_clocks]
 lap constraints
 

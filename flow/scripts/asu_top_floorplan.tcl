@@ -5,19 +5,20 @@
 # ============================================================================
 # Outline
 # ============================================================================
-# The partition die is w x h = 163.836 x 179.820 um. The spine carries the
+# The partition die is w x h = 158.058 x 173.340 um. The spine carries the
 # 1,060 read data pins on the south edge, on M3 at 0.072 um and M5 at
 # 0.096 um (24.3 pins a micron), plus a 2 um gap for clk and 1 um at each
-# side, so s = 48.006 um. The die is W = (2w + s) / 0.75 = 500.904 um wide
-# and H = 2h + c = 367.740 um high. The channel c = 8.100 um is the largest
-# under 10 um that keeps the north partitions on the M4 tracks (0.048 um)
-# and the die's top on the rows (0.27 um). The notch is the north-east
-# W/4 x H/3. flow/asu_top/config.mk reads die_area and core_area from here.
-set die_area  {0 0 500.904 367.740}
-set core_area {0 0 500.904 367.740}
+# side, so s = 48.006 um. The die is W = (2w + s) / 0.75 = 485.496 um wide,
+# rounded up to the site grid (0.054 um) as 485.514 um, and H = 2h + c =
+# 354.780 um high. The channel c = 8.100 um is the largest under 10 um that
+# keeps the north partitions on the M4 tracks (0.048 um) and the die's top
+# on the rows (0.27 um). The notch is the north-east W/4 x H/3.
+# flow/asu_top/config.mk reads die_area and core_area from here.
+set die_area  {0 0 485.514 354.78}
+set core_area {0 0 485.514 354.78}
 
-set partition_width  163.836
-set partition_height 179.820
+set partition_width  158.058
+set partition_height 173.34
 set spine_width      48.006
 set channel_height   8.100
 

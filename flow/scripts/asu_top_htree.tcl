@@ -17,6 +17,10 @@ proc htree_um {value} {
     return [format %.3f [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
+proc htree_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 proc htree_center {box} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -270,12 +274,21 @@ dict for {name inst} $tap {
 # ============================================================================
 # A register whose output reaches a partition input, through logic but not
 # through another register, launches into that partition and hangs from
-# its arm. Every other register and every clock gate hangs from the
-# branch point of its half, in a tree for its region: the spine between
-# the partitions, the channels and the hub east of them. Each tree starts
-# from a buffer at the branch point, in the rows next to the branch
-# buffer with its input on the axis, and the same tree takes the same row
-# in both halves.
+# its arm. Every other register and every clock gate hangs from the tree
+# in a tree for its region: the spine between the partitions, the
+# channels and the hub east of them. The spine's and the channels' trees
+# start from a buffer at the branch point of their half, in the rows next
+# to the branch buffer with its input on the axis, and the same tree takes
+# the same row in both halves.
+#
+# The hub under the notch lies 350 um and more from the branch points.
+# Hung from them, its trees came 83 to 148 ps after the partitions'
+# registers, which padding can't mend (run T6). Its trees start from the
+# feed instead, at the root, in the rows next to the root's, so that
+# their haul east through the channel begins one root, trunk and branch
+# buffer earlier. One small buffer on the feed drives their start
+# buffers, since the feed's driver is the port's: four start buffers on
+# the feed itself made the taps 28 ps later.
 set launch_owner [dict create]
 set shared_launch [dict create]
 foreach inst $partitions {
@@ -310,24 +323,42 @@ set west_edge [tcl::mathfunc::max {*}$west_edge]
 set east_edge [tcl::mathfunc::min {*}$east_edge]
 set hub_edge  [tcl::mathfunc::max {*}$hub_edge]
 
+set hub_feed_cell BUFx4f_ASAP7_75t_L
+set hub_feed_row [htree_row_at [expr {[[$root_row getBBox] yMin] - 3 * [[$root_row getSite] getHeight]}]]
+set hub_feed [htree_place htree_hub_feed $hub_feed_cell $hub_feed_row \
+    [expr {$axis_x - [htree_input_offset $hub_feed_cell]}] [$hub_feed_row getOrient]]
+[$hub_feed findITerm A] connect $feed
+set hub_feed_net [htree_net hub_clk_feed]
+[$hub_feed findITerm Y] connect $hub_feed_net
+
+# Rows from the branch row towards the root, or for the hub from the root
+# row towards the side's half
 set tree_rows {
-    {spine free} 1 {spine gated} -1 {channel free} 2 {channel gated} -2 {hub free} 3 {hub gated} -3
+    {spine free} 1 {spine gated} -1 {channel free} 2 {channel gated} -2 {hub free} 1 {hub gated} 2
 }
 set start [dict create]
 proc htree_start {side region kind} {
-    upvar start start root_nets root_nets tree_rows tree_rows arms arms branch_row branch_row start_cell cell
+    upvar start start root_nets root_nets tree_rows tree_rows arms arms branch_row branch_row \
+        start_cell cell root_row root_row hub_feed_net hub_feed_net
     if {[dict exists $start $side "$region $kind"]} {
         return [[[dict get $start $side "$region $kind"] findITerm Y] getNet]
     }
-    set row [dict get $branch_row $side]
+    if {$region eq "hub"} {
+        set row $root_row
+        set source $hub_feed_net
+        set toward [expr {$side eq "south" ? -1 : 1}]
+    } else {
+        set row [dict get $branch_row $side]
+        set source [dict get $arms $side]
+        set toward [expr {$side eq "south" ? 1 : -1}]
+    }
     set row_height [[$row getSite] getHeight]
     set offset [dict get $tree_rows "$region $kind"]
-    set step [expr {$side eq "south" ? $row_height : -$row_height}]
-    set start_row [htree_row_at [expr {[[$row getBBox] yMin] + $offset * $step}]]
+    set start_row [htree_row_at [expr {[[$row getBBox] yMin] + $offset * $toward * $row_height}]]
     set suffix [expr {$kind eq "gated" ? "_gate" : ""}]
     set inst [htree_place htree_$region${suffix}_$side $cell $start_row \
         [expr {$::htree_axis - [htree_input_offset $cell]}] [$start_row getOrient]]
-    [$inst findITerm A] connect [dict get $arms $side]
+    [$inst findITerm A] connect $source
     set net [htree_net $region${suffix}_clk_$side]
     [$inst findITerm Y] connect $net
     dict set start $side "$region $kind" $inst
@@ -348,6 +379,90 @@ proc htree_size_gate {inst} {
     }
     $inst swapMaster $master
 }
+
+# A gate with many registers is cloned, so that each copy drives at most
+# clone_limit registers near it without a tree of its own. Behind one gate
+# and its tree, the packet parser's entries (65 registers) and the result
+# register (136) came 64 to 87 ps after the partitions' registers, with
+# every other gate of the hub padded to them (T5 layout, this script).
+# Each copy takes the gate's enable and test enable, and the registers are
+# shared out in order along the wider side of their spread.
+set clone_limit 16
+proc htree_clone_gate {inst limit} {
+    set block [ord::get_db_block]
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {![string match *DFF* $master] && ![string match SDF* $master]} {
+            return {}
+        }
+        lappend loads [concat [htree_center [$iterm getBBox]] [list $iterm]]
+    }
+    set copies [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {$copies <= 1} {
+        return {}
+    }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set loads [lsort -integer -index $axis $loads]
+    set size [expr {([llength $loads] + $copies - 1) / $copies}]
+    set clones {}
+    for {set copy 0} {$copy < $copies} {incr copy} {
+        set group [lrange $loads [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
+        if {![llength $group]} {
+            break
+        }
+        if {$copy == 0} {
+            set gate $inst
+        } else {
+            set name "[$inst getName]_clone$copy"
+            set gate [odb::dbInst_create $block [$inst getMaster] $name]
+            foreach pin {ENA SE} {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$gate findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block ${name}_gclk]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach load $group {
+                set iterm [lindex $load 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            lappend clones [$gate findITerm CLK]
+        }
+        set x [expr {round([htree_mean [lmap load $group {lindex $load 0}]])}]
+        set y [expr {round([htree_mean [lmap load $group {lindex $load 1}]])}]
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+    }
+    return $clones
+}
+
+set cloned 0
+foreach iterm $sinks {
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        htree_size_gate $inst
+        set clones [htree_clone_gate $inst $clone_limit]
+        if {[llength $clones]} {
+            lappend sinks {*}$clones
+            incr cloned [llength $clones]
+        }
+    }
+}
+puts "asu_top_htree: $cloned clock gate copies for at most $clone_limit registers a gate"
 
 set counts [dict create]
 foreach iterm $sinks {
@@ -388,10 +503,11 @@ if {[dict size $shared_launch]} {
 # ============================================================================
 # Hauls to the channels and the hub
 # ============================================================================
-# A tree outside the spine lies 200 um and more from its branch point.
+# A tree outside the spine lies 200 um and more from its start buffer.
 # CTS leaves its root wire unbuffered, so a chain of repeaters takes it
-# there: along the axis to the root row, east through the channel, then
-# to the tree's centroid. No partition lies under that path.
+# there: along the axis to the root row (for the hub's trees, which start
+# there, no distance), east through the channel, then to the tree's
+# centroid. No partition lies under that path.
 proc htree_insert_after {inst name x y} {
     set block [ord::get_db_block]
     set buffer [odb::dbInst_create $block [$inst getMaster] $name]
@@ -448,6 +564,73 @@ dict for {side trees} $start {
             htree_insert_after $inst "[$inst getName]_haul$index" $x $y
         }
         puts [format "asu_top_htree: %-24s %2d repeaters over %s um" [$inst getName] $repeaters [htree_um $length]]
+    }
+}
+
+# The gated trees' gates are grouped by place, at most six within 40 um,
+# and each group has a buffer of its own on the tree's net, so no tree
+# builder works on them. Built by CTS over the gates, the hub's gated tree
+# drove its gates with up to 191 ps of slew at SS (T5 layout, this
+# script).
+proc htree_split {items limit size} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $limit && max($dx, $dy) <= $size} {
+        return [list $items]
+    }
+    set items [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [htree_split [lrange $items 0 [expr {$half - 1}]] $limit $size] \
+        [htree_split [lrange $items $half end] $limit $size]]
+}
+
+set group_cell BUFx4f_ASAP7_75t_L
+set group_limit 6
+set group_size [expr {40 * $dbu}]
+set group_count 0
+dict for {side trees} $start {
+    dict for {key inst} $trees {
+        if {[lindex $key 1] ne "gated"} {
+            continue
+        }
+        set net [$block findNet "[lindex $key 0]_gate_clk_$side"]
+        if {$net eq "NULL"} {
+            error "asu_top_htree: no net [lindex $key 0]_gate_clk_$side"
+        }
+        set items {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                    error "asu_top_htree: [$net getName] drives [[$iterm getInst] getName], not a clock gate"
+                }
+                lappend items [concat [htree_center [$iterm getBBox]] [list $iterm]]
+            }
+        }
+        set index 0
+        foreach group [htree_split $items $group_limit $group_size] {
+            set name "[$net getName]_group$index"
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $group_cell] htree_$name]
+            set group_net [htree_net $name]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $group_net
+            foreach item $group {
+                set iterm [lindex $item 2]
+                $iterm disconnect
+                $iterm connect $group_net
+            }
+            $buffer setLocation [expr {round([htree_mean [lmap item $group {lindex $item 0}]])}] \
+                [expr {round([htree_mean [lmap item $group {lindex $item 1}]])}]
+            $buffer setPlacementStatus PLACED
+            incr index
+        }
+        incr group_count $index
+        set position [lsearch -exact $root_nets $net]
+        if {$position >= 0} {
+            set root_nets [lreplace $root_nets $position $position]
+        }
+        puts [format "asu_top_htree: %-24s %3d gates in %2d groups" [$net getName] [llength $items] $index]
     }
 }
 
@@ -694,7 +877,7 @@ foreach net $routed_nets {
     }
     $net setDoNotTouch 1
 }
-foreach inst [concat $root [dict values $branch] [dict values $tap]] {
+foreach inst [concat $root $hub_feed [dict values $branch] [dict values $tap]] {
     $inst setDoNotTouch 1
 }
 
@@ -765,9 +948,6 @@ proc htree_arrivals {pins} {
     return [list $late $early]
 }
 
-proc htree_mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 
 proc htree_partition_latency {} {
     if {![info exists ::env(ASU_PARTITION_CLOCK)] || ![file exists $::env(ASU_PARTITION_CLOCK)]} {
@@ -825,20 +1005,85 @@ proc htree_add_pad {start index} {
     return $buffer
 }
 
-# Pads go in until every tree's mean arrival is within the tolerance of
-# the target. The second pad of a tree measures its delay per pad, and
+# A clock gate is padded at its clock input, one pad after another, each
+# new one next to the gate.
+proc htree_add_gate_pad {gate index} {
+    set block [ord::get_db_block]
+    set clock [$gate findITerm CLK]
+    set net [$clock getNet]
+    set name "[$gate getName]_pad$index"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_pad_cell] $name]
+    set pad_net [odb::dbNet_create $block ${name}_clk]
+    $pad_net setSigType CLOCK
+    $clock disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $pad_net
+    $clock connect $pad_net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Clock gates below a tree's start buffer, through buffers
+proc htree_tree_gates {inst} {
+    set gates {}
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            set master [[$sink getMaster] getName]
+            if {[string match ICG* $master]} {
+                lappend gates $sink
+            } elseif {[string match BUF* $master]} {
+                lappend pending [[$sink findITerm Y] getNet]
+            }
+        }
+    }
+    return $gates
+}
+
+# What is padded: each ungated tree at its start buffer, and each clock
+# gate of a gated tree at the gate, since the gates' own trees differ in
+# depth. Hung from one start buffer, the hub's gates spread from 478 to
+# 597 ps at SS (T5 layout with the H-tree of this script).
+proc htree_pad_units {} {
+    set units [dict create]
+    dict for {name inst} [htree_trees] {
+        if {[string match *_gate_* $name]} {
+            foreach gate [htree_tree_gates $inst] {
+                dict set units [$gate getName] [list gate $gate]
+            }
+        } else {
+            dict set units $name [list tree $inst]
+        }
+    }
+    return $units
+}
+
+# Pads go in until every unit's mean arrival is within the tolerance of
+# the target. The second pad of a unit measures its delay per pad, and
 # the rest are counted from it.
 proc htree_pad_trees {} {
     set ::htree_pad_cell BUFx2_ASAP7_75t_L
     set tolerance 10.0
-    set trees [htree_trees]
+    set units [htree_pad_units]
     set registers [dict create]
     set pads [dict create]
     set pad_delay [dict create]
-    dict for {name inst} $trees {
-        set pins [htree_tree_registers $inst]
+    dict for {name unit} $units {
+        lassign $unit kind inst
+        if {$kind eq "gate"} {
+            set pins [htree_registers [[$inst findITerm GCLK] getNet]]
+        } else {
+            set pins [htree_tree_registers $inst]
+        }
         if {![llength $pins]} {
-            error "asu_top_htree: the tree of $name drives no register"
+            error "asu_top_htree: $name drives no register"
         }
         dict set registers $name $pins
         dict set pads $name 0
@@ -851,7 +1096,7 @@ proc htree_pad_trees {} {
         estimate_parasitics -placement
         lassign [htree_partition_targets] tap_pins tap_late tap_early target
         set wanted [dict create]
-        dict for {name inst} $trees {
+        dict for {name unit} $units {
             set mean [htree_mean [lindex [htree_arrivals [dict get $registers $name]] 0]]
             if {[dict exists $last_added $name] && [dict get $last_added $name] && [dict get $pads $name] > [dict get $last_added $name]} {
                 set measured [expr {($mean - [dict get $last_mean $name]) / [dict get $last_added $name]}]
@@ -869,7 +1114,7 @@ proc htree_pad_trees {} {
             } elseif {$short > $tolerance} {
                 dict set wanted $name [expr {max(1, int($short / [dict get $pad_delay $name]))}]
             } elseif {$short < -$tolerance} {
-                puts "asu_top_htree: the tree of $name is later than the partitions, which pads can't mend"
+                puts "asu_top_htree: $name is later than the partitions, which pads can't mend"
             }
         }
         if {![dict size $wanted]} {
@@ -879,9 +1124,14 @@ proc htree_pad_trees {} {
             error "asu_top_htree: the spine trees are still short of the partitions' latency after padding"
         }
         dict for {name count} $wanted {
+            lassign [dict get $units $name] kind inst
             for {set pad 0} {$pad < $count} {incr pad} {
                 dict incr pads $name
-                htree_add_pad [dict get $trees $name] [dict get $pads $name]
+                if {$kind eq "gate"} {
+                    htree_add_gate_pad $inst [dict get $pads $name]
+                } else {
+                    htree_add_pad $inst [dict get $pads $name]
+                }
             }
             dict set last_added $name $count
         }
@@ -889,13 +1139,22 @@ proc htree_pad_trees {} {
 
     detailed_placement
     estimate_parasitics -placement
-    dict for {name inst} $trees {
+    set block [ord::get_db_block]
+    dict for {name inst} [htree_trees] {
         $inst setDoNotTouch 1
+    }
+    dict for {name unit} $units {
         for {set pad 1} {$pad <= [dict get $pads $name]} {incr pad} {
-            [[ord::get_db_block] findInst "${name}_pad$pad"] setDoNotTouch 1
+            [$block findInst "${name}_pad$pad"] setDoNotTouch 1
         }
-        if {[dict get $pads $name]} {
-            [[ord::get_db_block] findInst "${name}_drive"] setDoNotTouch 1
+        if {[lindex $unit 0] eq "tree" && [dict get $pads $name]} {
+            [$block findInst "${name}_drive"] setDoNotTouch 1
+        }
+    }
+    set ::htree_gate_pads 0
+    dict for {name unit} $units {
+        if {[lindex $unit 0] eq "gate"} {
+            incr ::htree_gate_pads [dict get $pads $name]
         }
     }
 }
@@ -944,6 +1203,9 @@ proc htree_report {file_name} {
         puts $report [format "%-28s  %6d  %4d  %8.1f  %8.1f  %8.1f  %8.1f  %+8.1f" $name [llength $pins] $pads \
             [tcl::mathfunc::min {*}$late] [htree_mean $late] [tcl::mathfunc::max {*}$late] \
             [htree_mean $early] [expr {[htree_mean $late] - $target_slow}]]
+    }
+    if {[info exists ::htree_gate_pads]} {
+        puts $report [format "Pads at the clock gates of the gated trees: %d" $::htree_gate_pads]
     }
     puts $report [format "%-28s  %6d  %4s  %8.1f  %8.1f  %8.1f  %8.1f  %+8.1f" "all spine registers" [llength $all_late] "" \
         [tcl::mathfunc::min {*}$all_late] [htree_mean $all_late] [tcl::mathfunc::max {*}$all_late] \

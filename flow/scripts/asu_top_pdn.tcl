@@ -25,7 +25,33 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 20.0 -offset 2.0
+# The spine's centre line lies midway between the partitions' facing
+# edges. Each M7 pair (0.544 + 0.544 + 0.544 um) is set so that the line
+# falls in the middle of the 18.4 um gap between pairs: at a fixed offset
+# of 2 um a VDD strap covered it once the partitions shrank, and the feed
+# was routed on M5.
+set west_edge {}
+set east_edge {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "asu_partition"} {
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "R0"} {
+            lappend west_edge [$box xMax]
+        } else {
+            lappend east_edge [$box xMin]
+        }
+    }
+}
+if {[llength $west_edge] != 2 || [llength $east_edge] != 2} {
+    error "asu_top_pdn: expected two partitions in R0 and two mirrored"
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set axis [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2.0 / $dbu}]
+set m7_pitch 20.0
+set m7_pair  [expr {3 * 0.544}]
+set m7_offset [format %.3f [expr {fmod($axis - $m7_pair - ($m7_pitch - $m7_pair) / 2.0 + 10 * $m7_pitch, $m7_pitch)}]]
+puts "asu_top_pdn: spine axis at $axis um, M7 strap offset $m7_offset um"
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
 
