@@ -71,30 +71,23 @@ partition-global-place:
 	signoff run signoff/asu_partition.toml --early $(PARTITION_RESULTS)/3_3_place_gp.odb
 
 # Timing views and abstract for the top, one corner a session. The top is
-# placed against the placed partition's views, whose clocks are ideal like
-# the top's own before its tree. Its tree and routing take the views of
-# the globally routed partition, with propagated clocks and global-route
-# parasitics, so that the top need not wait for the partition's detailed
-# routing; its final report and sign-off take the routed partition's. The
-# abstract LEF is the same at every stage. ORFS decides whether a source
-# is current.
+# synthesized and placed against the placed partition's timing views, whose
+# clocks are ideal like the top's own before its tree, and against the
+# routed partition's abstract, whose obstructions bound the partition's
+# wires as drawn. Its tree, routing and final report take the routed
+# partition's views. ORFS decides whether a source is current.
 PARTITION_PLACE_VIEW_DIR = $(PARTITION_WORK)/views-place
-PARTITION_GRT_VIEW_DIR   = $(PARTITION_WORK)/views-grt
 PARTITION_VIEW_DIR       = $(PARTITION_WORK)/views
 view_files = $(1)/asu_partition.lef $(1)/asu_partition_clock.tcl \
              $(foreach corner,slow typical fast,$(1)/asu_partition_$(corner).lib)
 PARTITION_PLACE_VIEWS = $(call view_files,$(PARTITION_PLACE_VIEW_DIR))
-PARTITION_GRT_VIEWS   = $(call view_files,$(PARTITION_GRT_VIEW_DIR))
 PARTITION_VIEWS       = $(call view_files,$(PARTITION_VIEW_DIR))
 
-.PHONY: partition-views partition-grt-views partition-place-views flow-force
+.PHONY: partition-views partition-place-views flow-force
 flow-force:
 
 $(PARTITION_RESULTS)/3_place.odb: flow-force
 	$(PARTITION_FLOW) place
-
-$(PARTITION_RESULTS)/5_1_grt.odb: flow-force
-	$(PARTITION_FLOW) grt
 
 $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds &: flow-force
 	$(PARTITION_FLOW) finish
@@ -114,15 +107,10 @@ endef
 $(PARTITION_PLACE_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb
 	$(call write_views,3_place,$(PARTITION_PLACE_VIEW_DIR))
 
-$(PARTITION_GRT_VIEWS) &: $(PARTITION_RESULTS)/5_1_grt.odb
-	$(call write_views,5_1_grt,$(PARTITION_GRT_VIEW_DIR))
-
-$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/6_final.odb $(PARTITION_PLACE_VIEWS)
+$(PARTITION_VIEWS) &: $(PARTITION_RESULTS)/6_final.odb
 	$(call write_views,6_final,$(PARTITION_VIEW_DIR))
-	cmp $(PARTITION_PLACE_VIEW_DIR)/asu_partition.lef $(PARTITION_VIEW_DIR)/asu_partition.lef
 
 partition-place-views: $(PARTITION_PLACE_VIEWS)
-partition-grt-views: $(PARTITION_GRT_VIEWS)
 partition-views: $(PARTITION_VIEWS)
 
 # Cells per unit at each lane count, from synthesis alone
@@ -156,36 +144,35 @@ FLOW_XP_CELLS = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5
     OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
 TOP_LAYOUT_DONT_USE = *x1p*_ASAP7* $(foreach cell,$(FLOW_XP_CELLS),$(cell)_ASAP7*) SDF* ICG* DFFHQx4_ASAP7_75t_*
 
-TOP_PLACE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR)
-TOP_ROUTE_FLOW  = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_GRT_VIEW_DIR)
-TOP_FINAL_FLOW  = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR)
+PARTITION_LEF   = $(PARTITION_VIEW_DIR)/asu_partition.lef
+TOP_PLACE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR) ASU_PARTITION_LEF=$(PARTITION_LEF)
+TOP_LAYOUT_FLOW = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR) \
+                  ASU_PARTITION_LEF=$(PARTITION_LEF)
 
 top-synth: $(PARTITION_PLACE_VIEWS)
 	$(TOP_PLACE_FLOW) synth
 
-top-floorplan: $(PARTITION_PLACE_VIEWS)
+top-floorplan: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 	$(TOP_PLACE_FLOW) floorplan
 
-top-place: $(PARTITION_PLACE_VIEWS)
+top-place: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 	$(TOP_PLACE_FLOW) place
 
-$(TOP_RESULTS)/3_place.odb: $(PARTITION_PLACE_VIEWS) flow-force
+$(TOP_RESULTS)/3_place.odb: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS) flow-force
 	$(TOP_PLACE_FLOW) place
 
 # ORFS would redo the top's synthesis for other views, so the later stages
-# run as steps, each when its source or the views are newer. The tree and
-# routing take the globally routed partition's views, the final report and
-# the GDS the routed partition's.
+# run as steps, each when its source or the views are newer.
 TOP_LAYOUT_SOURCES = flow/asu_top/config.mk constraints/asu_top.sdc $(wildcard flow/scripts/asu_top_*.tcl)
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PARTITION_GRT_VIEWS) $(TOP_LAYOUT_SOURCES)
-	$(TOP_ROUTE_FLOW) do-cts
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PARTITION_VIEWS) $(TOP_LAYOUT_SOURCES)
+	$(TOP_LAYOUT_FLOW) do-cts
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_ROUTE_FLOW) do-route
+	$(TOP_LAYOUT_FLOW) do-route
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(PARTITION_VIEWS) $(PARTITION_RESULTS)/6_final.gds
-	$(TOP_FINAL_FLOW) do-finish do-gds
+	$(TOP_LAYOUT_FLOW) do-finish do-gds
 
 top-cts: $(TOP_RESULTS)/4_cts.odb
 

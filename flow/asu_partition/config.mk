@@ -89,3 +89,10 @@ export HOLD_SLACK_MARGIN      = 15
 # ============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# Final report
+# ============================================================================
+# The last slew misses of the routed layout are mended by threshold-voltage
+# swaps before the final database is written.
+export PRE_FINAL_REPORT_TCL = flow/scripts/asu_slew_eco.tcl

@@ -43,44 +43,12 @@ puts $latency_file [format %.1f [mean_clock_arrival clk]]
 close $latency_file
 
 write_timing_model -library_name asu_partition_$view_corner $views/asu_partition_$view_corner.lib
-# The abstract obstructs every occupied layer over the whole die, so that
-# the placed and the routed partition give the same LEF and the top can be
-# placed against the placed one. The writer bounds each obstruction by the
-# shapes found, which reach further once routed (0.175 um from the south
-# edge against 2.137 um placed, run P7), so each is widened to the die.
+# The abstract obstructs each occupied layer over the bounding box of its
+# shapes. Widened to the whole die, so that the placed and the routed
+# partition gave the same file, it closed the strips at the partitions'
+# edges that the top routes through, and the top's global routing
+# overflowed (run T8). The top therefore takes the routed partition's
+# abstract from its floorplan on.
 if {$view_corner eq "slow"} {
-    set lef $views/asu_partition.lef
-    write_abstract_lef -bloat_occupied_layers $lef
-    set die [[ord::get_db_block] getDieArea]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-    set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" \
-        [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-        [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-    set in [open $lef r]
-    set lines [split [read $in] "\n"]
-    close $in
-    set out {}
-    set in_obs 0
-    set widened 0
-    foreach line $lines {
-        set word [lindex [string trim $line] 0]
-        if {$word eq "OBS"} {
-            set in_obs 1
-        } elseif {$in_obs && $word eq "END"} {
-            set in_obs 0
-        } elseif {$in_obs && $word eq "RECT"} {
-            regsub {RECT.*$} $line $die_rect line
-            incr widened
-        } elseif {$in_obs && $word ne "LAYER"} {
-            error "asu_partition_views: unexpected line in the abstract's OBS: $line"
-        }
-        lappend out $line
-    }
-    if {$widened == 0} {
-        error "asu_partition_views: the abstract has no obstruction to widen"
-    }
-    set file [open $lef w]
-    puts -nonewline $file [join $out "\n"]
-    close $file
-    puts "asu_partition_views: $widened obstructions widened to the die, $die_rect"
+    write_abstract_lef -bloat_occupied_layers $views/asu_partition.lef
 }

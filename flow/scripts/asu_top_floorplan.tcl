@@ -10,17 +10,21 @@
 # 0.096 um (24.3 pins a micron), plus a 2 um gap for clk and 1 um at each
 # side, so s = 48.006 um. The die is W = (2w + s) / 0.75 = 485.496 um wide,
 # rounded up to the site grid (0.054 um) as 485.514 um, and H = 2h + c =
-# 354.780 um high. The channel c = 8.100 um is the largest under 10 um that
-# keeps the north partitions on the M4 tracks (0.048 um) and the die's top
-# on the rows (0.27 um). The notch is the north-east W/4 x H/3.
+# 356.316 um high. The channel c = 9.636 um is the largest under 10 um
+# that keeps the north partitions on the M4 tracks (0.048 um). Every
+# signal between the spine and the hub crosses the east channel on M2, M4
+# and M6: at c = 8.1 um, with the partitions' abstracts obstructing their
+# whole die, global routing of run T8 overflowed there (14,909 at its
+# fifth extra iteration). The die's top row then ends 0.186 um below its
+# edge. The notch is the north-east W/4 x H/3.
 # flow/asu_top/config.mk reads die_area and core_area from here.
-set die_area  {0 0 485.514 354.78}
-set core_area {0 0 485.514 354.78}
+set die_area  {0 0 485.514 356.316}
+set core_area {0 0 485.514 356.316}
 
 set partition_width  158.058
 set partition_height 173.34
 set spine_width      48.006
-set channel_height   8.100
+set channel_height   9.636
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
