@@ -197,34 +197,50 @@ H-tree on M7, with short M6 arms, carries it from the pin on the south edge
 to one tap at each partition's clock pin. The feed runs north on the spine
 axis to the root at the centre of the four taps. The tree is symmetric in
 wire length, layer and buffer size, so that the four tap arrivals stay
-within 15 ps. The spine's registers hang from the tree's two branch points
-through trees whose insertion delay matches the partitions' own, and the
-spine registers that launch into a partition branch from that partition's
-arm.
+within 15 ps. The spine's registers hang from the tree through trees
+whose insertion delay matches the partitions' own, and the spine registers
+that launch into a partition branch from that partition's arm.
 
-The spine's registers are grouped by place into 13 trees, which the tree
-builder builds below the branch points and which are padded with delay
-buffers towards the partitions' mean register arrival. The registers under
-the notch (the hub) lie 350 to 375 um of wire from the branch points.
+The spine's registers are grouped by place into 13 trees. The trees of the
+spine between the partitions, of the channels and of the launching
+registers start at the branch points. The hub under the notch lies 350 um
+and more of wire from the branch points, and its trees, hung from there,
+came 83 to 148 ps after the partitions' registers (run T6). The hub's four
+trees therefore start from the feed at the root, through one small buffer,
+and reach the hub through repeaters along the east channel. The tree
+builder builds the ungated trees, in leaf clusters of at most 12 registers
+within 30 um.
 
-The clock budgets are listed below with the measured figures of run T6
-(the placed top, placement parasitics, SS) and of sign-off run S1 on the
-routed partition (``runs/``).
+Each clock gate with more than 16 registers is copied, so that every copy
+drives at most 16 registers near it without a tree of its own. The gates of
+a gated tree are grouped by place, at most six within 40 um, each group
+behind a buffer of its own. Delay buffers then pad each ungated tree at its
+start and each gate at its clock input towards the partitions' mean
+register arrival, which is the tap arrival plus the partition's own
+latency from its timing views.
+
+The clock budgets are listed below with the measured figures of the runs
+named (``runs/``).
+
+The figures of run T9 are the tree script's own report on the placed top
+with placement parasitics, at SS; the partition's latency is the mean of its
+registers in its timing view of run P9. No routed top of this outline has
+been timed.
 
 ==================================  ===========  =========  =====================
 Item                                Limit        Plan       Measured at SS
 ==================================  ===========  =========  =====================
-Tap arrival spread                  15 ps        0          1.7 ps (T6)
-Insertion delay, pin to any sink    590 ps       370 ps     725.5 ps (T6, hub)
-Skew through the hierarchy          100 ps                  234.9 ps (T6, hub)
-Port to taps                                     120 ps     267 to 269 ps (T6)
-Tap to partition registers                       250 ps     238.3 ps mean (S1)
+Tap arrival spread                  15 ps        0          0.2 ps (T9)
+Insertion delay, pin to any sink    590 ps       370 ps     529.5 ps (T9)
+Skew through the hierarchy          100 ps                  47.2 ps (T9), spine
+                                                            registers against the
+                                                            partitions' mean
+Port to taps                                     120 ps     263.2 to 263.4 ps (T9)
+Tap to partition registers                       250 ps     241.8 ps mean (P9 views)
 ==================================  ===========  =========  =====================
 
 The path to the taps is longer than planned, since the die is larger than
-the plan's and the feed alone runs 183 um on M7. The hub's trees start at
-the branch points and come 83 to 148 ps after the partitions' registers. Feeding the hub from an arm
-of its own is the planned correction.
+the plan's and the feed alone runs 177 um on M7.
 
 4.2 Clock gating
 ----------------
@@ -313,24 +329,28 @@ lanes (``runs/cell_counts.rst``) and the floorplan scripts in
 ===================  ============  =============================================
 Item                 Size          Derivation
 ===================  ============  =============================================
-Partition core       159.5 x       10,463 um2 of cells and 809 um2 for the
-                     175.5 um      scan flops, with 15% growth for taps, tree
-                                   and repair, and 1,592 um2 of macros, at 52%
-                                   utilization, give 27,988 um2 at an
-                                   aspect of 1.1
-Partition die        163.8 x       The core with 2.16 um to the edge
-                     179.8 um
+Partition core       153.7 x       The routed partition of run P7 held about
+                     169.0 um      13,520 um2 of cells and macros, 48.3% of
+                                   its first core of 27,995 um2 (sized for 15%
+                                   growth, of which about 10% came). At 52%
+                                   that area needs 26,000 um2, here 25,985
+                                   um2 at an aspect of 1.1
+Partition die        158.1 x       The core with 2.16 um to the edge
+                     173.3 um
 Spine width s        48.0 um       The 1,060 read data pins on the south edge
                                    on M3 and M5 tracks at 24.3 pins a micron,
                                    a 2 um gap for ``clk`` and 1 um at each side
-Channel              8.10 um       The largest under the 10 um limit that keeps
-                                   the north partitions on the M4 tracks and
-                                   the die's top on the rows
-Die                  500.9 x       W = (2w + s) / 0.75 and H = 2h + channel, so
-                     367.7 um      that the north-east partition clears the
-                                   notch
-Notch                125.2 x       W/4 by H/3 at the north-east corner
-                     122.6 um
+Channel              9.64 um       The largest under the 10 um limit that keeps
+                                   the north partitions on the M4 tracks. The
+                                   east channel carries every signal between
+                                   the spine and the hub; at 8.10 um global
+                                   routing overflowed there (run T8)
+Die                  485.5 x       W = (2w + s) / 0.75, rounded up to the site
+                     356.4 um      grid, and H = 2h + channel, rounded up to
+                                   the rows, so that the north-east partition
+                                   clears the notch
+Notch                121.4 x       W/4 by H/3 at the north-east corner
+                     118.8 um
 ===================  ============  =============================================
 
 The die is a rectangle in the database. The notch has no rows and is covered

@@ -189,6 +189,36 @@ flow of each run are given in its record.
      - 0
      - 46,750
      - ``t7_top_route.rst``
+   * - P9
+     - partition
+     - routed, slew swaps
+     - +54.1
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 85,896
+     - ``p9_partition_route.rst``
+   * - T8
+     - top
+     - tree; global route stopped
+     - +0.1 (tree)
+     - 0 (tree)
+     - +11.5 (tree, SS)
+     - 14,909 at stop
+     - not run
+     - not counted
+     - ``t8_top_cts.rst``
+   * - T9
+     - top
+     - global route failed
+     - +1.3 (tree)
+     - 0 (tree)
+     - +11.1 (tree, SS)
+     - 661
+     - not run
+     - 52,737
+     - ``t9_top_grt.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in

@@ -66,6 +66,12 @@ export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
 
+# Design repair puts some buffers of long nets over the partitions. With
+# the east channel closed to cells, two of them lay 25 um from a legal
+# site, past the legalizer's default reach of 500 sites (27 um), and
+# detailed placement failed (DPL-0036, run T10).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1000 100}
+
 # ============================================================================
 # Clock tree
 # ============================================================================

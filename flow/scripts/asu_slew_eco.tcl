@@ -3,10 +3,13 @@
 # ============================================================================
 # PRE_FINAL_REPORT_TCL hook on the routed and filled database. A swap to
 # the SLVT flavour of the same cell keeps its footprint and pins, so no
-# cell moves and no wire changes. The layout is extracted here, each
-# driver of a pin over its limit at the slow corner is swapped, and the
-# pins are counted again. The stage's outputs (6_final.*) then carry the
-# swaps.
+# cell moves and no wire changes. The layout is extracted in a session of
+# its own on a copy, since extraction reorders the wires of the database
+# that it runs on: done here, the final DEF lost its wire encoding and the
+# GDS 15 M2 shapes (sign-off S4 of run P9, lvs gds/wires). That session
+# lists each driver of a pin over its limit at the slow corner, with the
+# swap applied, and counts again; this one applies the swaps, and the
+# stage's outputs (6_final.*) carry them.
 #
 # Limits: the SDC's 320 ps on data pins, and on register clock pins
 # ASU_ECO_CLOCK_SLEW at the slow corner (default 68 ps), which stands for
@@ -81,33 +84,72 @@ proc asu_eco_violators {data_limit clock_limit} {
     return [list [dict keys $drivers] $count $worst_data $worst_clock]
 }
 
-asu_eco_extract
-lassign [asu_eco_violators $data_limit $clock_limit] drivers before worst_data worst_clock
-puts [format "asu_slew_eco: %d pins over (data %.0f ps, clock %.0f ps at SS), worst data %.1f ps, worst clock %.1f ps, %d drivers" \
-    $before $data_limit $clock_limit $worst_data $worst_clock [llength $drivers]]
-
-set block [ord::get_db_block]
-set swapped 0
-foreach name $drivers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "asu_slew_eco: no instance $name in the database"
+if {[info exists ::env(ASU_ECO_CHILD)]} {
+    # Analysis session on the copy: extract, swap, count again, list
+    asu_eco_extract
+    lassign [asu_eco_violators $data_limit $clock_limit] drivers before worst_data worst_clock
+    puts [format "asu_slew_eco: %d pins over (data %.0f ps, clock %.0f ps at SS), worst data %.1f ps, worst clock %.1f ps, %d drivers" \
+        $before $data_limit $clock_limit $worst_data $worst_clock [llength $drivers]]
+    set block [ord::get_db_block]
+    set swaps {}
+    foreach name $drivers {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "asu_slew_eco: no instance $name in the database"
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
+            puts "asu_slew_eco: $name is $master, which has no faster flavour here"
+            continue
+        }
+        set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$faster eq "NULL"} {
+            puts "asu_slew_eco: no SLVT flavour of $master"
+            continue
+        }
+        $inst swapMaster $faster
+        puts "asu_slew_eco: $name $master -> ${base}_ASAP7_75t_SL"
+        lappend swaps [list $name ${base}_ASAP7_75t_SL]
     }
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base flavour]} {
-        puts "asu_slew_eco: $name is $master, which has no faster flavour here"
-        continue
+    lassign [asu_eco_violators $data_limit $clock_limit] left after worst_data worst_clock
+    puts [format "asu_slew_eco: %d drivers swapped; %d pins over after, worst data %.1f ps, worst clock %.1f ps" \
+        [llength $swaps] $after $worst_data $worst_clock]
+    set file [open $::env(ASU_ECO_CHILD) w]
+    puts $file $swaps
+    close $file
+} else {
+    # Flow session: copy, analyse in a child session, apply its swaps
+    set copy [file join $::env(RESULTS_DIR) 6_eco_copy.odb]
+    set list [file join $::env(RESULTS_DIR) 6_eco_swaps.txt]
+    file delete -force $list
+    write_db $copy
+    set child [file join $::env(RESULTS_DIR) 6_eco_child.tcl]
+    set script [open $child w]
+    puts $script "source \$::env(SCRIPTS_DIR)/load.tcl"
+    puts $script "load_design 6_eco_copy.odb 6_1_fill.sdc"
+    puts $script "source [file normalize [info script]]"
+    close $script
+    set log [file join $::env(LOG_DIR) 6_eco_child.log]
+    if {[catch {exec env ASU_ECO_CHILD=$list openroad -exit -no_init -threads 1 $child > $log 2>@1} message]} {
+        error "asu_slew_eco: the analysis session failed ($message), see $log"
     }
-    set faster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
-    if {$faster eq "NULL"} {
-        puts "asu_slew_eco: no SLVT flavour of $master"
-        continue
+    puts [exec grep asu_slew_eco: $log]
+    if {![file exists $list]} {
+        error "asu_slew_eco: the analysis session wrote no list of swaps"
     }
-    $inst swapMaster $faster
-    puts "asu_slew_eco: $name $master -> ${base}_ASAP7_75t_SL"
-    incr swapped
+    set in [open $list r]
+    set swaps [read $in]
+    close $in
+    set block [ord::get_db_block]
+    foreach swap $swaps {
+        lassign $swap name master_name
+        set inst [$block findInst $name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL"} {
+            error "asu_slew_eco: cannot apply $name -> $master_name"
+        }
+        $inst swapMaster $master
+    }
+    puts "asu_slew_eco: [llength $swaps] swaps applied to the flow's database"
+    file delete -force $copy $child
 }
-
-lassign [asu_eco_violators $data_limit $clock_limit] left after worst_data worst_clock
-puts [format "asu_slew_eco: %d drivers swapped; %d pins over after, worst data %.1f ps, worst clock %.1f ps" \
-    $swapped $after $worst_data $worst_clock]

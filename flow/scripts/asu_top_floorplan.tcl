@@ -10,16 +10,16 @@
 # 0.096 um (24.3 pins a micron), plus a 2 um gap for clk and 1 um at each
 # side, so s = 48.006 um. The die is W = (2w + s) / 0.75 = 485.496 um wide,
 # rounded up to the site grid (0.054 um) as 485.514 um, and H = 2h + c =
-# 356.316 um high. The channel c = 9.636 um is the largest under 10 um
-# that keeps the north partitions on the M4 tracks (0.048 um). Every
-# signal between the spine and the hub crosses the east channel on M2, M4
-# and M6: at c = 8.1 um, with the partitions' abstracts obstructing their
-# whole die, global routing of run T8 overflowed there (14,909 at its
-# fifth extra iteration). The die's top row then ends 0.186 um below its
-# edge. The notch is the north-east W/4 x H/3.
+# 356.316 um high, rounded up to the rows (0.27 um) as 356.400 um, since
+# the core must hold the north partitions. The channel c = 9.636 um is the
+# largest under 10 um that keeps the north partitions on the M4 tracks
+# (0.048 um). Every signal between the spine and the hub crosses the east
+# channel on M2, M4 and M6: at c = 8.1 um, with the partitions' abstracts
+# obstructing their whole die, global routing of run T8 overflowed there
+# (14,909 at its third round). The notch is the north-east W/4 x H/3.
 # flow/asu_top/config.mk reads die_area and core_area from here.
-set die_area  {0 0 485.514 356.316}
-set core_area {0 0 485.514 356.316}
+set die_area  {0 0 485.514 356.4}
+set core_area {0 0 485.514 356.4}
 
 set partition_width  158.058
 set partition_height 173.34
@@ -89,6 +89,47 @@ foreach layer [$tech getLayers] {
     if {[$layer getType] eq "ROUTING"} {
         odb::dbObstruction_create $block $layer [dbu_of $notch_lx] [dbu_of $notch_ly] \
             [dbu_of $die_ux] [dbu_of $die_uy]
+    }
+}
+
+# ============================================================================
+# East channel
+# ============================================================================
+# Every signal between the spine and the hub crosses the channel between
+# the east partitions on M2, M4 and M6. Cells placed there took its M1 and
+# M2 for their pins and rails, and global routing of run T9 overflowed
+# there (4,175 at its 25th extra iteration). The channel's rows are cut
+# between the spine and the hub, so that it carries wires only, and a hard
+# placement blockage keeps the global placer out of it: without one, two
+# cells placed there found no legal site (DPL-0036, first run T10).
+set channel_lx [expr {$partition_width + $spine_width}]
+set channel_ux [expr {2 * $partition_width + $spine_width}]
+set channel_ly $partition_height
+set channel_uy [expr {$partition_height + $channel_height}]
+odb::dbBlockage_create $block [dbu_of $channel_lx] [dbu_of $channel_ly] \
+    [dbu_of $channel_ux] [dbu_of $channel_uy]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [dbu_of $channel_ly] || [$box yMax] > [dbu_of $channel_uy]
+        || [$box xMax] <= [dbu_of $channel_lx] || [$box xMin] >= [dbu_of $channel_ux]} {
+        continue
+    }
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set x      [$box xMin]
+    set y      [$box yMin]
+    set x_end  [$box xMax]
+    set pitch  [$row getSpacing]
+    odb::dbRow_destroy $row
+    set west_sites [expr {([dbu_of $channel_lx] - $x) / $pitch}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr {$x + (([dbu_of $channel_ux] - $x + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {($x_end - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $pitch
     }
 }
 

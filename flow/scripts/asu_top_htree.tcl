@@ -93,6 +93,29 @@ puts [format "asu_top_htree: axis x %s, root y %s, branches y %s and %s, clk por
     [htree_um [expr {$port_x - $axis_x}]]]
 
 # ============================================================================
+# Hard placement blockages
+# ============================================================================
+# A buffer of the script that would fall in a hard placement blockage (the
+# east channel carries wires only) goes to the nearer end of it, 1 um out.
+set ::htree_hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend ::htree_hard_blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+proc htree_clear_x {x y} {
+    set margin [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach box $::htree_hard_blockages {
+        lassign $box lx ly ux uy
+        if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
+            set x [expr {$x - $lx < $ux - $x ? $lx - $margin : $ux + $margin}]
+        }
+    }
+    return $x
+}
+
+# ============================================================================
 # Legal sites
 # ============================================================================
 # Cells of the tree are placed FIRM on rows, clear of the fixed tap cells.
@@ -444,7 +467,7 @@ proc htree_clone_gate {inst limit} {
         }
         set x [expr {round([htree_mean [lmap load $group {lindex $load 0}]])}]
         set y [expr {round([htree_mean [lmap load $group {lindex $load 1}]])}]
-        $gate setLocation $x $y
+        $gate setLocation [htree_clear_x $x $y] $y
         $gate setPlacementStatus PLACED
     }
     return $clones
@@ -525,6 +548,8 @@ proc htree_insert_after {inst name x y} {
 }
 
 set haul_step [expr {120 * $dbu}]
+
+
 dict for {side trees} $start {
     dict for {key inst} $trees {
         if {[lindex $key 0] eq "spine"} {
@@ -561,6 +586,7 @@ dict for {side trees} $start {
                 }
                 set distance [expr {$distance - $leg}]
             }
+            set x [htree_clear_x $x $y]
             htree_insert_after $inst "[$inst getName]_haul$index" $x $y
         }
         puts [format "asu_top_htree: %-24s %2d repeaters over %s um" [$inst getName] $repeaters [htree_um $length]]
@@ -620,8 +646,9 @@ dict for {side trees} $start {
                 $iterm disconnect
                 $iterm connect $group_net
             }
-            $buffer setLocation [expr {round([htree_mean [lmap item $group {lindex $item 0}]])}] \
-                [expr {round([htree_mean [lmap item $group {lindex $item 1}]])}]
+            set x [expr {round([htree_mean [lmap item $group {lindex $item 0}]])}]
+            set y [expr {round([htree_mean [lmap item $group {lindex $item 1}]])}]
+            $buffer setLocation [htree_clear_x $x $y] $y
             $buffer setPlacementStatus PLACED
             incr index
         }

@@ -9,17 +9,20 @@ partitions (`asu_partition`, one per bank group) around a spine
 (`asu_spine`), with 24 two-port register-file macros, one clock of 1.0 GHz
 and full scan, in ASAP7.
 
-The block is not signed off. The partition is routed to GDS and has had two
-whole sign-off runs. The last failed on slew and IR drop, and on the RTL
-comparison, which has passed since on its own with the registers that
-synthesis moved listed.
-The top is routed to GDS with its scripted H-tree but without timing
-repair, so it misses setup and hold by far, and its sign-off run is open.
-The open items are listed in `signoff/pending` and below.
+The block is not signed off. The partition is routed to GDS at 52.1%
+utilization (run P9) and its last sign-off run, S5, is SIGNOFF FAIL on one
+item: two register clock pins over the 60 ps clock-pin slew limit at TT,
+on a leaf that also carries a macro's clock pins. The top has its scripted
+H-tree on the new outline, but it is not routed: global routing overflowed
+at the ends of the east channel (661 in run T9), the only path between the
+spine and the hub, and run T10, with the channel kept free of cells, was
+not finished when these figures were written. No top of this outline has
+been routed, timed flat or signed off. The open items are listed in
+`signoff/pending` and below.
 
-![Routed partition, run P7](runs/partition_route.png)
+![Routed partition, run P9](runs/partition_route.png)
 
-The routed partition of run P7 (163.8 x 179.8 um, M2 to M6 drawn, fill left
+The routed partition of run P9 (158.1 x 173.3 um, M2 to M6 drawn, fill left
 out): accumulator macros in back-to-back pairs on the south edge, query
 macros on the north edge, every port on the east (spine) edge.
 
@@ -36,50 +39,47 @@ macros on the north edge, every port on the east (spine) edge.
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-Partition figures come from sign-off runs S1 and S2 on the routed
-partition of run P7 (`runs/p7_partition_route.rst`), laid out from the RTL
-of commit 0f0529c with the flow of commit 6163c93, and from the project's
-checks on that layout. S2 ran at commit 37cbf59, and its figures are in
-`runs/signoff.csv`. Top figures come from run T6 (`runs/t6_top_cts.rst`), the placed top of
-run T5 with its H-tree, with placement parasitics, and from run T7
-(`runs/t7_top_route.rst`), that top routed without repair, timed flat with
-the routed partitions by `flow/checks/asu_flat_timing.tcl`. The RTL
-has changed since in its assertions only (commit 6be5c59), which changes
-the synthesized netlists by 14 cells in the partition and 213 at the top,
-so a rebuild from this commit gives slightly different layouts.
+Partition figures come from sign-off run S5 on the routed partition of run
+P9 (`runs/p9_partition_route.rst`), laid out from the RTL of this tree with
+the flow of commit 2f78116 (P9 through routing on the flow of commit
+b27fd9e), and from the project's checks on that layout; S5's figures are in
+`runs/signoff.csv`. Top figures come from run T9 (`runs/t9_top_grt.rst`),
+the top of the new outline through its clock tree, with placement
+parasitics; its global routing failed, so the top has no extracted
+figure. The flat figures of the last routed top, run T7 (former outline,
+no timing repair), are in `runs/t7_top_route.rst` and no longer describe
+the block.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, partition, SS / TT / FF | WNS >= 0 | +45.3 / +290.3 / +430.7 ps | S2 | met |
-| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +18.1 / +12.6 / +4.5 ps | S2 | met |
-| Setup and hold, top, flat, SS | WNS >= 0 | -2,690.6 ps setup, -1,090.1 ps hold, no repair at the top | T7, flat `func` | missed |
-| Setup and hold, top, flat, FF | WNS >= 0 | -2,036.2 ps setup, -962.0 ps hold | T7, flat `func` | missed |
-| Across the boundary, flat, SS (review R2) | WNS >= 0 | spine to partition -2,651.7 / +154.9 ps, partition to spine +454.6 / -520.4 ps, `pt` paths +677.8 / +25.2 ps (setup / hold) | T7, flat `func` | missed |
+| Setup, partition, SS / TT / FF | WNS >= 0 | +54.1 / +317.6 / +430.4 ps | S5 | met |
+| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +17.1 / +12.4 / +8.0 ps | S5 | met |
+| Setup and hold, top after the tree, SS | WNS >= 0 | setup +1.3 ps, hold +11.1 ps (FF +13.4 ps), placement parasitics | T9 | open: not routed |
+| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | not measured: no routed top of this outline | - | open |
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival; sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
-| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S1, bench `+test=workload` | met |
-| Cells per partition | estimate 27,000, ceiling 54,000 | 79,449 synthesized, 85,859 placed | `runs/cell_counts.rst`, S1 | over |
-| Cells of the spine | estimate 14,000, ceiling 28,000 | 43,834 synthesized | `runs/cell_counts.rst` | over |
-| signoff size check (1.5 x ceiling, buffers and ties aside) | 81,000 / 42,000 | 73,137 / 40,802 logic cells | `signoff --only size` | met |
-| Partition utilization | 52% | 48.3% routed | S1, `flow/check_floorplan.tcl` | missed |
-| Channels between partitions | <= 10 um | 8.1 um | `flow/check_floorplan.tcl` on T7 | met |
-| SLVT share | <= 32% of cells | partition 17.9%, top 14.5%, design 17.5% | `flow/checks/asu_cell_mix.tcl`, P7 and T7 | met |
-| Hold buffers | < 10% of cell area | partition 5.4% (8,693 buffers), design 4.7%; the top has no hold repair | `flow/checks/asu_cell_mix.tcl`, P7 and T7 | met, top unrepaired |
-| Insertion delay | <= 590 ps | partition 280 ps (S2); flat 1,503.7 ps SS, 1,221.4 ps FF | S2, T7 flat | missed at the top |
-| Skew through the hierarchy | <= 100 ps | partition 36 ps (S2); flat 1,100.8 ps setup, 1,144.3 ps hold at SS | S2, T7 flat | missed at the top |
-| H-tree tap arrival spread | <= 15 ps | 1.9 ps SS, 2.2 ps FF, flat with routed parasitics | T7 flat | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | 57.5 ps | S1 | met |
-| Slew, capacitance, fanout | Liberty and SDC | 65 pins over 320 ps at SS, worst 427 ps | S1 | missed |
-| Static IR drop | <= 1% partition, 2% top | 1.25% VDD, 1.31% VSS | S1 | missed |
-| DRC, LVS, routing | clean | partition clean (S2); top detailed route 0 violations, its decks not read yet | S2, T7 | partition only |
-| Top sign-off, partial | every check | slack, clocks, electrical, parasitics, grid and macros fail; structure and equiv could not read the netlist; placement, routing, sdc, constrained, exceptions and corners pass | T7, `signoff --only` | open |
+| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S5, bench `+test=workload` | met |
+| Cells per partition | estimate 27,000, ceiling 54,000 | 79,463 synthesized, 85,896 routed | P9, S5 | over |
+| Cells of the spine | estimate 14,000, ceiling 28,000 | 43,621 synthesized, 52,737 after the tree | T9 | over |
+| Partition utilization | 52% | 52.1% routed | P9, `flow/check_floorplan.tcl` | met |
+| Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on T9 | met |
+| SLVT share | <= 32% of cells | partition 17.4%, top 15.2% after the tree, design 17.1% | `flow/checks/asu_cell_mix.tcl`, P9 and T9 | met, top not final |
+| Hold buffers | < 10% of cell area | partition 5.4% (8,756 buffers), top 7.8% after the tree (5,797), design 5.7% | `flow/checks/asu_cell_mix.tcl`, P9 and T9 | met, top not final |
+| Insertion delay | <= 590 ps | partition 280.6 ps (S3); through the hierarchy 529.5 ps at SS, placement parasitics | S3, T9 | estimate only |
+| Skew through the hierarchy | <= 100 ps | partition 57.8 ps (S3); spine registers against the partitions' mean 47.2 ps at SS, placement parasitics | S3, T9 | estimate only |
+| H-tree tap arrival spread | <= 15 ps | 0.2 ps SS, 0.2 ps FF, placement parasitics | T9 | estimate only |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | 67.8 ps at 2 of 11,044 register clock pins (69.6 ps before the SLVT swap of their leaf) | S5 | missed |
+| Slew, capacitance, fanout | Liberty and SDC | 0 pins over; worst slew 310.5 ps at SS after the SLVT swaps (452 ps before, S3) | S5 | met |
+| Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS; top not run | S3, S5 | partition met |
+| DRC, LVS, routing | clean | partition clean: DRC deck (58 of 288 windows, stock-block rules not judged), LVS by tracing (no ASAP7 deck), 0 router violations; top not routed | S5 | partition only |
+| Top sign-off | every check | not run on this outline | - | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition | S2 | met |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.8% after the listed exclusions | S2 | met |
-| Gate simulation | every run | 22 of 22 at the partition | S2 | met |
-| RTL against the final netlist | proof or random runs | pass, 134 of 33,767 points on random runs | `signoff --only rtl` | met |
-| Scan shift, final netlists | every chain | partition 8 chains pass (P7); top 40 chains pass (T7, tap nets renamed in a copy) | `tests/scan/run_scan.sh` | met |
-| Four-state reset check | no unknown control output | pass | `tests/xcheck/run_xcheck.sh` | met |
+| Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition | S5 | met |
+| Coverage, lines / branches | 90% / 90% | 100% / 99.8% after the listed exclusions | S5 | met |
+| Gate simulation | every run | 22 of 22 at the partition | S5 | met |
+| RTL against the final netlist | proof or random runs | pass, 138 of 33,767 points on random runs | S5 | met |
+| Scan shift, final netlists | every chain | partition 8 chains pass (P9 with the swaps); top not routed | `tests/scan/run_scan.sh` | partition only |
+| Four-state reset check | no unknown control output | pass, 1,034 cycles after reset | `make check-xcheck` on this tree | met |
 
 ## Using the repository
 
@@ -127,20 +127,35 @@ minutes aimed at.
 
 ## Open items
 
-- The top: routed without timing repair, since the hub's clock trees come
-  83 to 148 ps late and hold repair stopped at the buffer limit. The hub
-  needs its own arm of the H-tree, and the top then needs repair at the
-  tree and at global routing before its whole sign-off run. The netlist of
-  run T7 names each tap buffer and its net alike, which stopped signoff's
-  structure and equiv; the script now names the nets apart.
-- The partition: 65 slew misses at SS on one net and 10 at FF on another
-  (the ECO of run P8 was stopped), IR drop over its 1% share at a query
-  macro, and utilization under the 52% target.
-- The partitions synthesize to three times the first estimate (79,449 at four
+- The top is not routed. Global routing overflows at the two ends of the
+  east channel (661 in run T9), where every signal between the spine and
+  the hub crosses on M2, M4 and M6. Run T10 cuts the channel's rows and
+  blocks placement there, so that the channel carries wires only; its
+  result is in `runs/` when it ends. Then the top needs detailed routing,
+  the slew swaps, flat timing in both modes at SS and FF, its scan
+  simulation and its whole sign-off run. The rows of `signoff/pending`
+  for the top still give run T7's figures (former outline).
+- The partition: two register clock pins at 66 to 70 ps at TT (limit 60)
+  on a leaf that also carries the clock pins of `u_accum_ram/u_macro3`,
+  30 um away. `flow/scripts/asu_cts_finish.tcl` hangs each macro's clock
+  pins on the nearest free leaf; they need a leaf of their own, a change
+  to the tree stage and a new layout.
+- `repair_design` with a 20% slew margin left 65 pins over 320 ps at SS
+  on three nets of `u_score/u_scale` (one NOR2x1_ASAP7_75t_R with 23
+  loads), and listed them as violating without repairing them when run
+  alone on the final database; the cause is not known. The slew swaps
+  before the final report (`flow/scripts/asu_slew_eco.tcl`) mend them.
+- The partition's timing views for the top are those of the routed
+  partition, so the top's floorplan waits for the partition's routing.
+  An abstract widened to the whole partition die made the two match from
+  placement on, but closed the strips along the partitions' edges that
+  the top routes through (run T8).
+- The partitions synthesize to three times the first estimate (79,463 at four
   lanes), mostly FP32 operators: six 24 x 24 multipliers and six adders.
   `VALUE_LANES` is 4 although 2 lanes come nearest the estimate of 27,000 cells,
   because two lanes double the value phase and miss the throughput goal of
   640 cycles a block.
 - In `shift` mode OpenSTA passes no rising edge through a clock gate whose
-  test enable is held at 1, so the flat timing script leaves those
-  registers' shift paths untimed and reports it as a miss.
+  test enable is held at 1. The flat timing script now holds the scan
+  flops' SE pins at 1 instead of the port and leaves the gates' test
+  enables free; it has not been run on a routed top since.
