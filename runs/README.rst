@@ -219,6 +219,16 @@ flow of each run are given in its record.
      - not run
      - 52,737
      - ``t9_top_grt.rst``
+   * - T10
+     - top
+     - placed; tree and global route running
+     - -60.7 (placed)
+     - see record
+     - not run
+     - not run
+     - not run
+     - not counted
+     - ``t10_top_channel.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in

@@ -130,8 +130,12 @@ minutes aimed at.
 - The top is not routed. Global routing overflows at the two ends of the
   east channel (661 in run T9), where every signal between the spine and
   the hub crosses on M2, M4 and M6. Run T10 cuts the channel's rows and
-  blocks placement there, so that the channel carries wires only; its
-  result is in `runs/` when it ends. Then the top needs detailed routing,
+  blocks placement there, so that the channel carries wires only. It
+  placed at -60.7 ps of setup slack at SS (T9: -11.9 ps), since the merge
+  unit's paths across the channel can no longer be buffered in it; its
+  tree and global routing were running when this was written
+  (`runs/t10_top_channel.rst`). A channel open to cells at a low density
+  is the next choice if T10 trades the overflow for slack. Then the top needs detailed routing,
   the slew swaps, flat timing in both modes at SS and FF, its scan
   simulation and its whole sign-off run. The rows of `signoff/pending`
   for the top still give run T7's figures (former outline).
