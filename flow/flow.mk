@@ -144,13 +144,18 @@ FLOW_XP_CELLS = A2O1A1Ixp33 A2O1A1O1Ixp25 AOI211xp5 AOI21xp33 AOI21xp5 AOI221xp5
     OAI333xp33 OAI33xp33 XNOR2xp5 XOR2xp5
 TOP_LAYOUT_DONT_USE = *x1p*_ASAP7* $(foreach cell,$(FLOW_XP_CELLS),$(cell)_ASAP7*) SDF* ICG* DFFHQx4_ASAP7_75t_*
 
+# Synthesis alone takes the placed partition's abstract, so that it and
+# the early checks need no routed partition. ORFS reads the routed one
+# into the database again at the floorplan, where it is newer.
 PARTITION_LEF   = $(PARTITION_VIEW_DIR)/asu_partition.lef
+TOP_SYNTH_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR) \
+                  ASU_PARTITION_LEF=$(PARTITION_PLACE_VIEW_DIR)/asu_partition.lef
 TOP_PLACE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR) ASU_PARTITION_LEF=$(PARTITION_LEF)
 TOP_LAYOUT_FLOW = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR) \
                   ASU_PARTITION_LEF=$(PARTITION_LEF)
 
 top-synth: $(PARTITION_PLACE_VIEWS)
-	$(TOP_PLACE_FLOW) synth
+	$(TOP_SYNTH_FLOW) synth
 
 top-floorplan: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 	$(TOP_PLACE_FLOW) floorplan
