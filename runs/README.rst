@@ -221,11 +221,11 @@ flow of each run are given in its record.
      - ``t9_top_grt.rst``
    * - T10
      - top
-     - placed; tree and global route running
-     - -60.7 (placed)
+     - global route, repair running
+     - -72.0 (tree)
      - see record
-     - not run
-     - not run
+     - -151.4 (tree, FF)
+     - 0
      - not run
      - not counted
      - ``t10_top_channel.rst``

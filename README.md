@@ -121,9 +121,9 @@ each to its end, and fails if any failed. It has not yet run whole.
 lock,design,bench` and `--only mutants` at both levels) beside `make
 ci-flow` (the partition through placement, `flow/check_floorplan.tcl` on
 the placed partition, and `signoff --early` on the placed partition and the
-synthesized top). It took 35 minutes in a clean clone with an empty HOME
-on this machine on commit 37cbf59, beside other runs, which is over the 20
-minutes aimed at.
+synthesized top). It passed ("ci: 2 passed, 0 failed") in 26 minutes in a
+clean clone with an empty HOME on this machine on commit 3f71d23, beside
+other runs, which is over the 20 minutes aimed at.
 
 ## Open items
 
@@ -132,10 +132,12 @@ minutes aimed at.
   the hub crosses on M2, M4 and M6. Run T10 cuts the channel's rows and
   blocks placement there, so that the channel carries wires only. It
   placed at -60.7 ps of setup slack at SS (T9: -11.9 ps), since the merge
-  unit's paths across the channel can no longer be buffered in it; its
-  tree and global routing were running when this was written
-  (`runs/t10_top_channel.rst`). A channel open to cells at a low density
-  is the next choice if T10 trades the overflow for slack. Then the top needs detailed routing,
+  unit's paths across the channel can no longer be buffered in it; after
+  its tree it stood at -72.0 ps setup and -151.4 ps hold with the hub's
+  south tree late (insertion 752 ps), but its first global route ended
+  without overflow (`runs/t10_top_channel.rst`). The next layout needs a
+  channel with room for wires and a few buffers (rows at a low density, or
+  only at its ends) and a hub tree that does not cross it unbuffered. Then the top needs detailed routing,
   the slew swaps, flat timing in both modes at SS and FF, its scan
   simulation and its whole sign-off run. The rows of `signoff/pending`
   for the top still give run T7's figures (former outline).
