@@ -64,6 +64,9 @@ export PDN_TCL            = flow/scripts/asu_top_pdn.tcl
 export SKIP_REPORT_METRICS   = 1
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
+# The east channel's hard blockage keeps the global placer's logic out of
+# it; before design repair it is made soft, so that buffers may go there.
+export PRE_RESIZE_TCL        = flow/scripts/asu_top_channel_open.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
 
 # Design repair puts some buffers of long nets over the partitions. With

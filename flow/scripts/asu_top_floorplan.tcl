@@ -96,42 +96,23 @@ foreach layer [$tech getLayers] {
 # East channel
 # ============================================================================
 # Every signal between the spine and the hub crosses the channel between
-# the east partitions on M2, M4 and M6. Cells placed there took its M1 and
-# M2 for their pins and rails, and global routing of run T9 overflowed
-# there (4,175 at its 25th extra iteration). The channel's rows are cut
-# between the spine and the hub, so that it carries wires only, and a hard
-# placement blockage keeps the global placer out of it: without one, two
-# cells placed there found no legal site (DPL-0036, first run T10).
+# the east partitions on M2, M4 and M6. Cells placed there by the global
+# placer took its M1 and M2 for their pins and rails, and global routing
+# of run T9 overflowed at both ends of it (661 at its 30th extra
+# iteration). With its rows cut and no cells in it (run T10), global
+# routing ended without overflow, but nets and the hub's clock tree then
+# crossed 158 um unbuffered (setup -72 ps, hold -151 ps, the hub's tree
+# 752 ps late). So the channel keeps its rows and gets a hard placement
+# blockage here, which keeps the global placer's logic out of it; the hook
+# before design repair (asu_top_channel_open.tcl) makes the blockage soft,
+# so that repair and the clock tree may put buffers in the channel and the
+# legalizer, which ignores soft blockages, places them there.
 set channel_lx [expr {$partition_width + $spine_width}]
 set channel_ux [expr {2 * $partition_width + $spine_width}]
 set channel_ly $partition_height
 set channel_uy [expr {$partition_height + $channel_height}]
 odb::dbBlockage_create $block [dbu_of $channel_lx] [dbu_of $channel_ly] \
     [dbu_of $channel_ux] [dbu_of $channel_uy]
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] < [dbu_of $channel_ly] || [$box yMax] > [dbu_of $channel_uy]
-        || [$box xMax] <= [dbu_of $channel_lx] || [$box xMin] >= [dbu_of $channel_ux]} {
-        continue
-    }
-    set name   [$row getName]
-    set site   [$row getSite]
-    set orient [$row getOrient]
-    set x      [$box xMin]
-    set y      [$box yMin]
-    set x_end  [$box xMax]
-    set pitch  [$row getSpacing]
-    odb::dbRow_destroy $row
-    set west_sites [expr {([dbu_of $channel_lx] - $x) / $pitch}]
-    if {$west_sites > 0} {
-        odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $west_sites $pitch
-    }
-    set east_x [expr {$x + (([dbu_of $channel_ux] - $x + $pitch - 1) / $pitch) * $pitch}]
-    set east_sites [expr {($x_end - $east_x) / $pitch}]
-    if {$east_sites > 0} {
-        odb::dbRow_create $block ${name}_east $site $east_x $y $orient HORIZONTAL $east_sites $pitch
-    }
-}
 
 # ============================================================================
 # Partitions
