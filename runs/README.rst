@@ -229,13 +229,33 @@ flow of each run are given in its record.
      - not run
      - not counted
      - ``t10_top_channel.rst``
+   * - P10
+     - partition
+     - clock ECO on P9, stopped in detailed routing
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 184 at stop
+     - 85,902
+     - ``p10_partition_clock_eco.rst``
+   * - T11
+     - top
+     - T11_STAGE
+     - T11_WNS
+     - T11_TNS
+     - T11_HOLD
+     - 0 (third attempt)
+     - T11_DRC
+     - T11_CELLS
+     - ``t11_top_channel_rows.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in
 ``cell_counts.rst``. The layout picture ``partition_place.png`` is the
 placed partition of run P4, drawn with ``make partition-picture``
 (``flow/scripts/asu_layout_picture.py``), and ``partition_route.png`` the
-routed partition of run P7, drawn with ``make partition-route-picture``.
-``signoff.csv`` holds the main figures of sign-off run S2, written by
-``signoff run --record``, against which the check ``record`` compares
-every later run.
+routed partition of run P9, drawn with ``make partition-route-picture``.
+``signoff.csv`` holds the main figures of the partition's sign-off run S5,
+written by ``signoff run --record``, against which the check ``record``
+compares every later run.

@@ -10,7 +10,7 @@ Run P10: Clock ECO on the Routed Partition (stopped)
 =====
 
 Sign-off S5 of the routed partition of run P9 left one item open: two
-register clock pins at 67.8 ps of slew at TT, against the SDC's 60 ps
+register clock pins at 67.8 ps of slew at TT, against sign-off's limit of 60 ps
 (``clocks``). Their leaf, ``clkbuf_leaf_392_clk_regs`` (BUFx24), drove 17
 registers and the two clock pins of ``u_accum_ram/u_macro3``, which the
 tree stage (``flow/scripts/asu_cts_finish.tcl``) hangs on the nearest leaf

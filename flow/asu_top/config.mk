@@ -93,10 +93,22 @@ export CTS_ARGS              ?= -sink_clustering_enable -sink_clustering_size 12
 export HOLD_SLACK_MARGIN      = 15
 export ASU_ROUTING_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 
+# Global routing gives M2, M4 and M6 more capacity than the platform's
+# 25% adjustment, for the wires through the east channel, and 60 extra
+# iterations in place of the stock 30 (run T11).
 # The kit has no antenna rules, so the antenna step is left out. After an
 # incremental route the stage can leave the database without its global
 # routes, so the detailed router reads the stage's guides back if so.
 export SKIP_ANTENNA_REPAIR  = 1
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/asu_top_grt_layers.tcl
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# Repair at global routing stalls: in run T11 repair_timing spent over 20
+# minutes in the incremental global route of its setup moves (maze routing
+# through the full channel) at -184.6 ps, from -381.6 ps, and was stopped.
+# The stage routes only. The paths it worked on start at spine registers
+# that launch into u_partition1 but were placed in the hub, 300 um from
+# its pins (runs/t11_top_channel_rows.rst); that is for placement to mend.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
 
 # Design repair keeps a margin under the SDC's 320 ps slew and the

@@ -6,7 +6,7 @@
 # on the nearest leaf of the register tree (asu_cts_finish.tcl). In run P9
 # the leaf clkbuf_leaf_392_clk_regs drove 17 registers and the clock pins
 # of u_accum_ram/u_macro3 about 30 um away, and two of its register clock
-# pins came to 67.8 ps of slew at TT against the SDC's 60 ps (sign-off S5,
+# pins came to 67.8 ps of slew at TT against sign-off's 60 ps (S5,
 # clocks). Here each macro whose clock pins share a leaf with registers
 # gets a copy of that leaf's buffer beside its pins, driven from the leaf
 # buffer's own input net, so that the macro keeps the leaf's arrival and

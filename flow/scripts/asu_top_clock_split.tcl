@@ -1,0 +1,158 @@
+# ============================================================================
+# asu_top_clock_split.tcl : far clock sinks onto a sibling leaf buffer
+# ============================================================================
+# Sourced by asu_top_route_guides.tcl (PRE_DETAIL_ROUTE_TCL) before
+# detailed routing, with the global routes in place. The tree builder's
+# sink clustering left a few register clock pins far from their leaf
+# buffer: in run T11 the leaf
+# clkbuf_leaf_22_launch_clk_u_partition2 drove registers from y = 38 um
+# to y = 187 um, and its far pins read 109.4 and 77.2 ps of slew at TT
+# with placement parasitics, against sign-off's clock-pin limit of 60 ps.
+#
+# For each leaf net driven by a clock buffer, the register clock pins that
+# lie more than asu_split_distance from the buffer are grouped (each group
+# within asu_split_group of its first pin) and moved to a copy of the leaf
+# buffer placed at the group's centre and driven from the leaf buffer's
+# own input net, so that the group keeps the leaf's number of stages. The
+# new buffers are legalized with every other cell locked and the changed
+# nets are routed again globally in incremental mode; detailed routing
+# then routes every net as usual.
+
+set asu_split_distance 60.0
+set asu_split_group    30.0
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc asu_split_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        set box [$iterm getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+# ============================================================================
+# Far sinks
+# ============================================================================
+set ::asu_split_plan {}
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [asu_split_xy $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {![$master isSequential] || [string match ICG* [$master getName]]} {
+            continue
+        }
+        lassign [asu_split_xy $iterm] x y
+        set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu)}]
+        if {$distance > $asu_split_distance} {
+            lappend far [list $iterm $x $y]
+            incr far_sinks
+        }
+    }
+    # Groups: each within asu_split_group of its first pin
+    while {[llength $far]} {
+        lassign [lindex $far 0] first first_x first_y
+        set group {}
+        set rest {}
+        foreach sink $far {
+            lassign $sink iterm x y
+            if {(abs($x - $first_x) + abs($y - $first_y)) / double($dbu) <= $asu_split_group} {
+                lappend group $sink
+            } else {
+                lappend rest $sink
+            }
+        }
+        lappend ::asu_split_plan [list $net [$driver getInst] $group]
+        set far $rest
+    }
+}
+puts "asu_top_clock_split: $far_sinks register clock pins over $asu_split_distance um from\
+    their leaf buffer, in [llength $::asu_split_plan] groups"
+if {![llength $::asu_split_plan]} {
+    return
+}
+
+# ============================================================================
+# Sibling buffers
+# ============================================================================
+global_route -start_incremental
+
+set ::asu_split_new {}
+set ::asu_split_nets {}
+set index 0
+foreach plan $::asu_split_plan {
+    lassign $plan leaf leaf_buffer group
+    set parent [[$leaf_buffer findITerm A] getNet]
+    if {$parent eq "NULL"} {
+        error "asu_top_clock_split: [$leaf_buffer getName] has no input net"
+    }
+    set name  [format "clkbuf_split_%d_%s" $index [$leaf_buffer getName]]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+    set net    [odb::dbNet_create $block [format "clknet_split_%d_%s" $index [$leaf getName]]]
+    if {$buffer eq "NULL" || $net eq "NULL"} {
+        error "asu_top_clock_split: $name or its net exists already"
+    }
+    incr index
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    set names {}
+    foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend names [[$iterm getInst] getName]
+    }
+    $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+    $buffer setPlacementStatus PLACED
+    lappend ::asu_split_new $buffer
+    lappend ::asu_split_nets $leaf $parent $net
+    puts "asu_top_clock_split: $name takes [llength $group] pins of [$leaf getName]: [join $names { }]"
+}
+global_connect
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::asu_split_new $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+foreach buffer $::asu_split_new {
+    lassign [$buffer getLocation] x y
+    puts [format "asu_top_clock_split: %s at %.3f %.3f um" [$buffer getName] \
+        [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+global_route -end_incremental
+if {![grt::have_routes]} {
+    error "asu_top_clock_split: no global routes after the incremental route"
+}

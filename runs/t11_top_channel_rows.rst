@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. t11_top_channel_rows.rst : run T11, the east channel with rows for buffers
+.. ===========================================================================
+
+==================================================
+Run T11: East Channel with Rows for Buffers Only
+==================================================
+
+1 Change
+========
+
+Run T9 (rows in the east channel, cells placed there) overflowed at the
+channel's ends in global routing; run T10 (rows cut, hard placement
+blockage) routed globally without overflow but crossed the 158 um channel
+unbuffered, so that setup fell to -72.0 ps and the hub's south tree came
+752 ps late (``runs/t10_top_channel.rst``). Run T11 keeps the channel's
+rows and its hard blockage for the global placer, and makes the blockage
+soft before design repair (``flow/scripts/asu_top_channel_open.tcl`` as
+``PRE_RESIZE_TCL``), so that only repair buffers, the H-tree's repeaters
+and the tree's buffers go there; the legalizer ignores soft blockages.
+
+The top was taken from T10's synthesis (same RTL and synthesis settings)
+through floorplan, placement and the tree in a work folder of its own,
+with the partition's views of run P9, 8 threads.
+
+2 Placement and tree
+====================
+
+After placement the channel held 616 cells: 550 buffers of repair
+(BUFx16f 217, BUFx4f 102, BUFx12f 95, others), 66 tap cells and 14 logic
+cells that the legalizer moved in, spread along it (34 to 192 per 20 um of
+its length). Placement ended at a worst setup slack of -2.1 ps at SS (TNS
+-5.2 ps), with placement parasitics (T9: -11.9 ps, T10: -60.7 ps).
+
+The tree script's report after repair (placement parasitics):
+
+::
+
+    spread                       1.6       0.8  (limit 15.0)
+    htree_hub_south                 1191     1     511.0     523.2     538.2     302.2     +18.8
+    Insertion delay, slow: 557.2 ps (limit 590)
+    Skew, slow, spine registers and partition mean: 69.8 ps (limit 100)
+    slow    setup WNS     -1.2  TNS       -2.7  hold WNS     13.5  TNS        0.0
+    fast    setup WNS    181.2  TNS        0.0  hold WNS     13.3  TNS        0.0
+
+Hold repair inserted 6,127 buffers (5,600 endpoints found). The hub's
+south tree is back within 19 ps of the partitions' mean (T10: +129 ps).
+
+A check of the clock-pin slew at TT on this database (placement
+parasitics, the partition's typical view) found two register clock pins
+over sign-off's limit of 60 ps: ``u_spine/partial_buffers[2].u_skid_buffer/pt_ready``
+at 109.4 ps and ``u_spine/partition_rd_data[727]`` at 77.2 ps. Both hang on
+the leaf ``clkbuf_leaf_22_launch_clk_u_partition2``, which the tree builder
+gave registers from y = 38 um to y = 187 um (the first pin 124 um from the
+buffer).
+
+3 Global routing
+================
+
+First attempt, the platform's 25% adjustment on every layer: the channel
+was over capacity and nets spilled across the partitions, where the
+horizontal layers have none. The congestion report of its 15th extra
+iteration (second round, after GRT-0273 dropped a clock net's rule) listed
+595 channel gcells one or two tracks over and 9,169 gcells over the
+partitions with capacity 0 (about 33 nets), and the reports stayed at
+about 10,000 gcells from the 5th extra iteration on; it was stopped.
+
+Second attempt, with ``flow/scripts/asu_top_grt_layers.tcl`` as
+``PRE_GLOBAL_ROUTE_TCL`` giving M4 and M6 a 5% adjustment (M4 1,682,778
+and M6 1,089,398 resources, from 1,367,935 and 840,898): the reports fell
+from 10,000 gcells at the 5th extra iteration to 6,315, 2,768, 2,038 and
+855 at the 10th to 25th, and the stage ended at its 30th with 32
+overflow:
+
+::
+
+    M2             1392319        225115           16.17%             1 /  0 /  4
+    M4             1682778        141833            8.43%             1 /  0 / 21
+    M6             1089398         42888            3.94%             1 /  0 /  7
+    Total          8179279       1073267           13.12%             3 /  0 / 32
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Third attempt: M2 at 20% as well, and 60 extra iterations
+(``GLOBAL_ROUTE_ARGS``).
+It ended without overflow after 31 extra iterations (the congestion
+reports read 10,000, 6,302, 2,744, 6, 2 and 274 gcells at the 5th to 30th):
+
+::
+
+    M2             1472655        240885           16.36%             0 /  0 /  0
+    M4             1682778        127156            7.56%             0 /  0 /  0
+    M6             1089398         41870            3.84%             0 /  0 /  0
+    Total          8259615       1049793           12.71%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:17:50
+
+Its repair then inserted 272 buffers for 167 slew misses and started on
+setup, which read far worse with global-route parasitics than after the
+tree:
+
+::
+
+    [INFO RSZ-0094] Found 149 endpoints with setup violations.
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -381.579 |    -3206.1 |   -11230.4 |    149 | u_partition1/cmd_data[63]
+         310* |      21 |     166 |       24 |      0 |     7 |    -0.0% | -184.640 |    -1819.2 |    -5352.6 |    149 | u_partition1/cmd_data[30]
+
+After that line it printed nothing for 20 minutes; a stack trace showed
+it in the incremental global route of its moves
+(``GlobalRouter::updateDirtyRoutes``, ``FastRouteCore::mazeRouteMSMD``),
+and the stage was stopped.
+
+4 The failing paths
+===================
+
+The worst endpoints are command-data pins of ``u_partition1`` (the
+north-west partition, pins on the spine's west edge at x = 157.8 um). On
+the tree's database, ``u_partition1/cmd_data[30]`` is driven from
+``u_spine/partition_cmd_data[222]`` at (369.4, 226.3) um, in the hub,
+through an inverter and five buffers (two BUFx16f in the channel), about
+300 um of wire; ``cmd_data[63]`` and ``cmd_data[39]`` alike. The net at the
+pin has two loads: synthesis merged the command-data registers of the two
+north partitions, which carry equal data, so the register launches into
+two partitions and belongs to neither partition's launch tree. The 1,084
+registers of the four launch trees all lie in the spine; the merged ones
+were placed by the global placer near their drivers in the hub. The
+architecture places the registers that launch into a partition at that
+partition's pins: they need to be kept apart in synthesis and held near
+the pins in placement. That is a new placement, left for the next run.
+
+5 Routing
+=========
+
+The stage was run again without repair (``SKIP_INCREMENTAL_REPAIR = 1``
+in ``flow/asu_top/config.mk``), for detailed routing, so that the top has
+a routed layout and a sign-off run, with the timing misses above listed.
+Before detailed routing, ``flow/scripts/asu_top_clock_split.tcl`` (from
+``PRE_DETAIL_ROUTE_TCL``) moved the one register clock pin that lay more
+than 60 um from its leaf buffer to a copy of that buffer driven from the
+leaf buffer's input net, placed beside it, and routed the changed nets
+again globally in incremental mode:
+
+::
+
+    asu_top_clock_split: 1 register clock pins over 60.0 um from their leaf buffer, in 1 groups
+    asu_top_clock_split: clkbuf_split_0_clkbuf_leaf_22_launch_clk_u_partition2 takes 1 pins of clknet_leaf_22_launch_clk_u_partition2: u_spine/partial_buffers\[2\].u_skid_buffer/pt_ready$_SDFF_PN0_
+    asu_top_clock_split: clkbuf_split_0_clkbuf_leaf_22_launch_clk_u_partition2 at 191.970 37.530 um
+
+Detailed routing ran on 12 threads (the flow's default is 8).
