@@ -200,7 +200,12 @@ PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
                $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
-.PHONY: partition-picture partition-route-picture
+.PHONY: partition-picture partition-route-picture top-route-picture
+top-route-picture: $(TOP_RESULTS)/6_final.odb
+	mkdir -p build/pictures
+	klayout -zz -rd layout=$(TOP_RESULTS)/6_final.def -rd png=runs/top_route.png -rd wires=M2,M3,M4,M5,M6,M7 \
+	    -rd lefs="$(PICTURE_LEFS) $(PARTITION_LEF)" -r flow/scripts/asu_layout_picture.py
+
 partition-route-picture: $(PARTITION_RESULTS)/6_final.odb
 	mkdir -p build/pictures
 	klayout -zz -rd layout=$(PARTITION_RESULTS)/6_final.def -rd png=runs/partition_route.png -rd wires=M2,M3,M4,M5,M6 \

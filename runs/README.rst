@@ -241,13 +241,13 @@ flow of each run are given in its record.
      - ``p10_partition_clock_eco.rst``
    * - T11
      - top
-     - T11_STAGE
-     - T11_WNS
-     - T11_TNS
-     - T11_HOLD
+     - detailed routing running
+     - -1.2 (tree); -381.6 (global route)
+     - -2.7 (tree)
+     - +13.3 (tree, FF)
      - 0 (third attempt)
-     - T11_DRC
-     - T11_CELLS
+     - not yet
+     - not counted
      - ``t11_top_channel_rows.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The

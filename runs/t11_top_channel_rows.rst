@@ -116,12 +116,15 @@ north-west partition, pins on the spine's west edge at x = 157.8 um). On
 the tree's database, ``u_partition1/cmd_data[30]`` is driven from
 ``u_spine/partition_cmd_data[222]`` at (369.4, 226.3) um, in the hub,
 through an inverter and five buffers (two BUFx16f in the channel), about
-300 um of wire; ``cmd_data[63]`` and ``cmd_data[39]`` alike. The net at the
-pin has two loads: synthesis merged the command-data registers of the two
-north partitions, which carry equal data, so the register launches into
-two partitions and belongs to neither partition's launch tree. The 1,084
-registers of the four launch trees all lie in the spine; the merged ones
-were placed by the global placer near their drivers in the hub. The
+300 um of wire; ``cmd_data[63]`` and ``cmd_data[39]`` alike. Synthesis merged the
+command-data registers of the four partitions, which carry equal data but
+for the row bits: on the final database ``cmd_data[30]`` and
+``cmd_data[39]`` of all four partitions come from
+``partition_cmd_data[222]`` and ``[231]``, at (369.4, 226.3) and (377.5,
+226.0) um. Such a register launches into four partitions and belongs to no
+partition's launch tree. The 1,084 registers of the four launch trees all
+lie in the spine; the merged ones were placed by the global placer near
+their drivers in the hub. The
 architecture places the registers that launch into a partition at that
 partition's pins: they need to be kept apart in synthesis and held near
 the pins in placement. That is a new placement, left for the next run.
@@ -145,3 +148,26 @@ again globally in incremental mode:
     asu_top_clock_split: clkbuf_split_0_clkbuf_leaf_22_launch_clk_u_partition2 at 191.970 37.530 um
 
 Detailed routing ran on 12 threads (the flow's default is 8).
+It ended clean in 46 min 51 s (peak 16.6 GB), the violations falling
+14,551, 1,362, 782, 23, 6, 6 and 0 over its passes, with about 602,000 um
+of wire (M3 226,276, M2 124,647, M5 120,017, M4 85,526, M6 23,742, M7
+22,005 um after the second pass).
+
+6 Final stage
+=============
+
+Without repair at global routing, routing left long nets undriven: the
+slew ECO before the final report (``flow/scripts/asu_slew_eco.tcl``)
+counted, on the extracted copy,
+
+::
+
+    asu_slew_eco: 1502 pins over (data 320 ps, clock 68 ps at SS), worst data 2119.3 ps, worst clock 88.0 ps, 219 drivers
+
+and then stopped on a driver named with brackets
+(``u_spine/partition_rd_data[789]$_DFF_P_``), which the database holds
+with escaped brackets. The script now takes each driver's name from the
+database (``sta::sta_to_db_inst``), and the final stage was run again.
+Threshold-voltage swaps cannot mend slews of this size; the top needs
+design repair after global routing, which the stalled repair above took
+away.

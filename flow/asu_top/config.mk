@@ -105,9 +105,10 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_
 # Repair at global routing stalls: in run T11 repair_timing spent over 20
 # minutes in the incremental global route of its setup moves (maze routing
 # through the full channel) at -184.6 ps, from -381.6 ps, and was stopped.
-# The stage routes only. The paths it worked on start at spine registers
-# that launch into u_partition1 but were placed in the hub, 300 um from
-# its pins (runs/t11_top_channel_rows.rst); that is for placement to mend.
+# The stage routes only. The paths it worked on start at command-data
+# registers that synthesis shares among the four partitions and the placer
+# put in the hub, 300 um from the pins (runs/t11_top_channel_rows.rst);
+# that is for synthesis and placement to mend.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
 

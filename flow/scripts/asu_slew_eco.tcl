@@ -77,7 +77,8 @@ proc asu_eco_violators {data_limit clock_limit} {
             }
             if {$slew > $limit} {
                 incr count
-                dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+                # The database's name, whose brackets are escaped (run T11)
+                dict set drivers [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getName] 1
             }
         }
     }

@@ -10,15 +10,18 @@ partitions (`asu_partition`, one per bank group) around a spine
 and full scan, in ASAP7.
 
 The block is not signed off. The partition is routed to GDS at 52.1%
-utilization (run P9) and its last sign-off run, S5, is SIGNOFF FAIL on one
-item: two register clock pins over the 60 ps clock-pin slew limit at TT,
-on a leaf that also carries a macro's clock pins. The top has its scripted
-H-tree on the new outline, but it is not routed: global routing overflowed
-at the ends of the east channel (661 in run T9), the only path between the
-spine and the hub, and run T10, with the channel kept free of cells, was
-not finished when these figures were written. No top of this outline has
-been routed, timed flat or signed off. The open items are listed in
-`signoff/pending` and below.
+utilization (run P9) and its last sign-off run, S5, is open on one item:
+two register clock pins over the 60 ps clock-pin slew limit at TT, on a
+leaf that also carries a macro's clock pins. The top of the L outline is
+routed to GDS for the first time (run T11: 0 global-route overflow, 0
+router violations) and has had its first whole sign-off run, S6, which
+fails: setup misses by up to 586.6 ps at SS on command-data paths from
+spine registers placed in the hub to the partitions' pins, 133
+pins are over the slew limit because the top routes without repair at
+global routing, hold misses by 22.6 ps, and the supply pins of the
+H-tree's cells were on no net (grid, ir). Flat timing of the whole design
+gives -661.1 ps of setup and -22.6 ps of hold. The open items are listed
+in `signoff/pending` and below.
 
 ![Routed partition, run P9](runs/partition_route.png)
 
@@ -43,42 +46,44 @@ Partition figures come from sign-off run S5 on the routed partition of run
 P9 (`runs/p9_partition_route.rst`), laid out from the RTL of this tree with
 the flow of commit 2f78116 (P9 through routing on the flow of commit
 b27fd9e), and from the project's checks on that layout; S5's figures are in
-`runs/signoff.csv`. Top figures come from run T9 (`runs/t9_top_grt.rst`),
-the top of the new outline through its clock tree, with placement
-parasitics; its global routing failed, so the top has no extracted
-figure. The flat figures of the last routed top, run T7 (former outline,
-no timing repair), are in `runs/t7_top_route.rst` and no longer describe
-the block.
+`runs/signoff.csv`. Top figures come from sign-off run S6 on the routed
+top of run T11 (`runs/t11_top_channel_rows.rst`), laid out with the
+flow of commit 6e173c3 (placement and tree on the flow of commit 0c8f349;
+the final stage before the supply-pin and name fixes of the commit that
+adds this text), against the partition views of P9, and from the
+project's checks on that layout (`build/flat_t11`, scan, cell mix and
+floorplan checks of the same session). Figures with placement parasitics
+are marked.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Setup, partition, SS / TT / FF | WNS >= 0 | +54.1 / +317.6 / +430.4 ps | S5 | met |
 | Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +17.1 / +12.4 / +8.0 ps | S5 | met |
-| Setup and hold, top after the tree, SS | WNS >= 0 | setup +1.3 ps, hold +11.1 ps (FF +13.4 ps), placement parasitics | T9 | open: not routed |
-| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | not measured: no routed top of this outline | - | open |
+| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup -586.6 / -399.2 / -260.5 ps, hold -20.9 / -19.7 / -22.6 ps (after the tree: -1.2 ps setup, +13.3 ps hold, placement parasitics) | S6, T11 | missed |
+| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition -661.1 / +120.8 ps, partition to spine +362.2 / +46.6 ps, `pt` paths +667.0 / +46.6 ps; FF: spine to partition -306.7 / +30.2 ps; whole design SS -661.1 / -20.9 ps, FF -306.7 / -22.6 ps; shift mode hold -20.9 / -22.6 ps | `make flat-timing` on T11 | missed |
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival; sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
 | Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S5, bench `+test=workload` | met |
 | Cells per partition | estimate 27,000, ceiling 54,000 | 79,463 synthesized, 85,896 routed | P9, S5 | over |
-| Cells of the spine | estimate 14,000, ceiling 28,000 | 43,621 synthesized, 52,737 after the tree | T9 | over |
+| Cells of the spine | estimate 14,000, ceiling 28,000 | 43,621 synthesized, 53,652 routed | T11 | over |
 | Partition utilization | 52% | 52.1% routed | P9, `flow/check_floorplan.tcl` | met |
-| Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on T9 | met |
-| SLVT share | <= 32% of cells | partition 17.4%, top 15.2% after the tree, design 17.1% | `flow/checks/asu_cell_mix.tcl`, P9 and T9 | met, top not final |
-| Hold buffers | < 10% of cell area | partition 5.4% (8,756 buffers), top 7.8% after the tree (5,797), design 5.7% | `flow/checks/asu_cell_mix.tcl`, P9 and T9 | met, top not final |
-| Insertion delay | <= 590 ps | partition 280.6 ps (S3); through the hierarchy 529.5 ps at SS, placement parasitics | S3, T9 | estimate only |
-| Skew through the hierarchy | <= 100 ps | partition 57.8 ps (S3); spine registers against the partitions' mean 47.2 ps at SS, placement parasitics | S3, T9 | estimate only |
-| H-tree tap arrival spread | <= 15 ps | 0.2 ps SS, 0.2 ps FF, placement parasitics | T9 | estimate only |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | 67.8 ps at 2 of 11,044 register clock pins (69.6 ps before the SLVT swap of their leaf) | S5 | missed |
-| Slew, capacitance, fanout | Liberty and SDC | 0 pins over; worst slew 310.5 ps at SS after the SLVT swaps (452 ps before, S3) | S5 | met |
-| Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS; top not run | S3, S5 | partition met |
-| DRC, LVS, routing | clean | partition clean: DRC deck (58 of 288 windows, stock-block rules not judged), LVS by tracing (no ASAP7 deck), 0 router violations; top not routed | S5 | partition only |
-| Top sign-off | every check | not run on this outline | - | open |
+| Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on the T11 final | met |
+| SLVT share | <= 32% of cells | partition 17.4%, top 15.4%, design 17.1% | `flow/checks/asu_cell_mix.tcl`, P9 and T11 | met |
+| Hold buffers | < 10% of cell area | partition 5.4% (8,756 buffers), top 8.1% (6,127), design 5.8% | `flow/checks/asu_cell_mix.tcl`, P9 and T11 | met |
+| Insertion delay | <= 590 ps | flat 588.2 ps at SS, 415.9 ps at FF (partition alone 280.6 ps, S3) | `make flat-timing` on T11 | met |
+| Skew through the hierarchy | <= 100 ps | flat 170.6 ps setup, 171.3 ps hold at SS; 114.7 / 131.8 ps at FF (after the tree, placement parasitics: 69.8 ps) | `make flat-timing` on T11 | missed |
+| H-tree tap arrival spread | <= 15 ps | flat 29.3 ps at SS, 27.3 ps at FF, the north taps later (after the tree, placement parasitics: 1.6 ps) | `make flat-timing` on T11 | missed |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 67.8 ps at 2 of 11,044 register clock pins (S5); top passes (S6 `clocks`) | S5, S6 | partition missed |
+| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst slew 310.5 ps at SS (S5); top 133 slew pins over 320 ps at SS, worst 2.099 ns, and 2 capacitance pins over (S6) | S5, S6 | top missed |
+| Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS; top not measured: S6's `ir` stopped on 781 cells whose supply pins were on no net | S5, S6 | top open |
+| DRC, LVS, routing | clean | partition clean (S5: DRC deck, 58 of 288 windows, stock-block rules not judged; LVS by tracing, no ASAP7 deck); top: LVS and routing pass, 0 router violations (S6), DRC see S6 | S5, S6 | see S6 |
+| Top sign-off | every check | S6 SIGNOFF FAIL, see `signoff/pending` | S6 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition | S5 | met |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.8% after the listed exclusions | S5 | met |
 | Gate simulation | every run | 22 of 22 at the partition | S5 | met |
 | RTL against the final netlist | proof or random runs | pass, 138 of 33,767 points on random runs | S5 | met |
-| Scan shift, final netlists | every chain | partition 8 chains pass (P9 with the swaps); top not routed | `tests/scan/run_scan.sh` | partition only |
+| Scan shift, final netlists | every chain | partition 8 chains pass (P9); top 40 chains, 51,806 scan flops, pass (T11 final) | `tests/scan/run_scan.sh` | met |
 | Four-state reset check | no unknown control output | pass, 1,034 cycles after reset | `make check-xcheck` on this tree | met |
 
 ## Using the repository
@@ -127,25 +132,34 @@ other runs, which is over the 20 minutes aimed at.
 
 ## Open items
 
-- The top is not routed. Global routing overflows at the two ends of the
-  east channel (661 in run T9), where every signal between the spine and
-  the hub crosses on M2, M4 and M6. Run T10 cuts the channel's rows and
-  blocks placement there, so that the channel carries wires only. It
-  placed at -60.7 ps of setup slack at SS (T9: -11.9 ps), since the merge
-  unit's paths across the channel can no longer be buffered in it; after
-  its tree it stood at -72.0 ps setup and -151.4 ps hold with the hub's
-  south tree late (insertion 752 ps), but its first global route ended
-  without overflow (`runs/t10_top_channel.rst`). The next layout needs a
-  channel with room for wires and a few buffers (rows at a low density, or
-  only at its ends) and a hub tree that does not cross it unbuffered. Then the top needs detailed routing,
-  the slew swaps, flat timing in both modes at SS and FF, its scan
-  simulation and its whole sign-off run. The rows of `signoff/pending`
-  for the top still give run T7's figures (former outline).
-- The partition: two register clock pins at 66 to 70 ps at TT (limit 60)
+- The top's timing. Run T11 (`runs/t11_top_channel_rows.rst`) is the first
+  top of this outline routed to GDS, but global routing's parasitics put
+  setup at -381.6 ps at SS on command-data pins of `u_partition1`, and
+  repair at global routing stalled in its incremental routes (stopped
+  after 20 minutes at -184.6 ps), so the stage now routes without repair
+  (`SKIP_INCREMENTAL_REPAIR`). The paths start at spine registers placed in
+  the hub, about 300 um from the pins: synthesis kept one register for
+  each bit of the command data that the four partitions share
+  (`partition_cmd_data` in `rtl/asu_spine.v`, equal but for the row bits),
+  so it belongs to no partition's launch tree and the placer put it near
+  its drivers. The next
+  top needs those registers kept apart per partition and held at the
+  partition's pins, as the architecture places launch registers.
+- The east channel is the only path between the spine and the hub (the
+  partitions block M1 to M6, M7 runs north-south and M8 and M9 carry
+  power). Run T11 keeps its rows for buffers only (a hard placement
+  blockage during global placement, soft from design repair on) and
+  global routing fits the wires only with M4 and M6 at a 5% adjustment, M2
+  at 20%, and 31 extra iterations. There is little room left there.
+- The partition: two register clock pins at 67.8 ps at TT (limit 60)
   on a leaf that also carries the clock pins of `u_accum_ram/u_macro3`,
   30 um away. `flow/scripts/asu_cts_finish.tcl` hangs each macro's clock
-  pins on the nearest free leaf; they need a leaf of their own, a change
-  to the tree stage and a new layout.
+  pins on the nearest free leaf; they need a leaf of their own. An ECO on
+  the routed partition (run P10, `flow/scripts/asu_partition_clock_eco.tcl`,
+  not in the flow) placed the six buffers but its detailed route went over
+  the whole partition and stopped 42 minutes in with DRT-1231 on an
+  untouched pin (`runs/p10_partition_clock_eco.rst`); the split belongs in
+  the tree stage of the next partition layout.
 - `repair_design` with a 20% slew margin left 65 pins over 320 ps at SS
   on three nets of `u_score/u_scale` (one NOR2x1_ASAP7_75t_R with 23
   loads), and listed them as violating without repairing them when run
