@@ -222,22 +222,27 @@ latency from its timing views.
 The clock budgets are listed below with the measured figures of the runs
 named (``runs/``).
 
-The figures of run T9 are the tree script's own report on the placed top
-with placement parasitics, at SS; the partition's latency is the mean of its
-registers in its timing view of run P9. No routed top of this outline has
-been timed.
+The figures of run T11 come from the tree script's own report on the top
+after the tree (placement parasitics) and from flat timing of the routed
+top with both levels' extracted parasitics (``make flat-timing``), at SS;
+the partition's latency is the mean of its registers in its timing view of
+run P9.
 
-==================================  ===========  =========  =====================
+==================================  ===========  =========  ==========================
 Item                                Limit        Plan       Measured at SS
-==================================  ===========  =========  =====================
-Tap arrival spread                  15 ps        0          0.2 ps (T9)
-Insertion delay, pin to any sink    590 ps       370 ps     529.5 ps (T9)
-Skew through the hierarchy          100 ps                  47.2 ps (T9), spine
-                                                            registers against the
-                                                            partitions' mean
-Port to taps                                     120 ps     263.2 to 263.4 ps (T9)
+==================================  ===========  =========  ==========================
+Tap arrival spread                  15 ps        0          1.6 ps after the tree;
+                                                            29.3 ps routed, flat (T11)
+Insertion delay, pin to any sink    590 ps       370 ps     557.2 ps after the tree;
+                                                            588.2 ps routed, flat (T11)
+Skew through the hierarchy          100 ps                  69.8 ps after the tree
+                                                            (spine registers against
+                                                            the partitions' mean);
+                                                            170.6 ps routed, flat (T11)
+Port to taps                                     120 ps     261.8 to 263.4 ps after
+                                                            the tree (T11)
 Tap to partition registers                       250 ps     241.8 ps mean (P9 views)
-==================================  ===========  =========  =====================
+==================================  ===========  =========  ==========================
 
 The path to the taps is longer than planned, since the die is larger than
 the plan's and the feed alone runs 177 um on M7.
@@ -344,7 +349,10 @@ Channel              9.64 um       The largest under the 10 um limit that keeps
                                    the north partitions on the M4 tracks. The
                                    east channel carries every signal between
                                    the spine and the hub; at 8.10 um global
-                                   routing overflowed there (run T8)
+                                   routing overflowed there (run T8). Its
+                                   rows take buffers only, and global routing
+                                   fits its wires with M4 and M6 at a 5%
+                                   adjustment and M2 at 20% (run T11)
 Die                  485.5 x       W = (2w + s) / 0.75, rounded up to the site
                      356.4 um      grid, and H = 2h + channel, rounded up to
                                    the rows, so that the north-east partition

@@ -241,13 +241,13 @@ flow of each run are given in its record.
      - ``p10_partition_clock_eco.rst``
    * - T11
      - top
-     - detailed routing running
-     - -1.2 (tree); -381.6 (global route)
-     - -2.7 (tree)
-     - +13.3 (tree, FF)
+     - routed, sign-off S6
+     - -586.6
+     - -54,510
+     - -22.6 (FF)
      - 0 (third attempt)
-     - not yet
-     - not counted
+     - 0
+     - 53,652
      - ``t11_top_channel_rows.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The

@@ -171,3 +171,105 @@ database (``sta::sta_to_db_inst``), and the final stage was run again.
 Threshold-voltage swaps cannot mend slews of this size; the top needs
 design repair after global routing, which the stalled repair above took
 away.
+
+After the fix, the swaps took 216 drivers to their SLVT flavour and left
+132 pins over on the extracted copy (worst data 2,099.1 ps, worst clock
+67.8 ps at SS):
+
+::
+
+    asu_slew_eco: 1502 pins over (data 320 ps, clock 68 ps at SS), worst data 2119.3 ps, worst clock 88.0 ps, 219 drivers
+    asu_slew_eco: 216 drivers swapped; 132 pins over after, worst data 2099.1 ps, worst clock 67.8 ps
+
+7 Sign-off S6 and the project's checks
+======================================
+
+``signoff run signoff/asu_top.toml -j 6`` on this layout (the whole run,
+``build/signoff/asu_top_s6``), with the partition's views and GDS of run
+P9. Its group lines:
+
+::
+
+    PASS  placement    4 of 4 items passed, 48 s
+    PASS  size         2 of 2 items passed, 52 s
+    PASS  design       14 of 14 items passed, 65 s
+    FAIL  structure    6 of 7 items passed, 79 s
+    FAIL  equiv        6 of 7 items passed, 113 s
+    OPEN  grid         6 of 7 items passed, 118 s
+    PASS  crossings    2 of 2 items passed, 183 s
+    FAIL  parasitics   3 of 4 items passed, 259 s
+    OPEN  electrical   1 of 13 items passed, 260 s
+    OPEN  slack        21 of 30 items passed, 262 s
+    PASS  corners      11 of 11 items passed, 264 s
+    FAIL  macros       7 of 8 items passed, 442 s
+    PASS  bench        14 of 14 items passed, 914 s
+    PASS  power        3 of 3 items passed, 916 s
+    ERROR ir           0 of 1 items passed, 918 s
+    FAIL  clocks       10 of 11 items passed, 1083 s
+    PASS  constrained  19 of 19 items passed, 1083 s
+    PASS  sdc          20 of 20 items passed, 1086 s
+    PASS  rtl          6 of 6 items passed, 1101 s
+    PASS  lvs          7 of 7 items passed, 1166 s
+    PASS  routing      6 of 6 items passed, 1299 s
+    PASS  gatesim      22 of 22 items passed, 1352 s
+
+structure, equiv, parasitics, macros and clocks failed only on their
+rows in ``signoff/pending``, left from run T7 ("nothing fails under the
+pending row ...: remove the row"); those rows are removed. The misses:
+
+::
+
+    fail setup/func/SS: -0.58656 ns (at least 0), u_spine/partition_cmd_data[231]$_SDFF_PP0_/QN to u_partition0/cmd_data[39]; 282 of 16765 endpoints miss, by 54.51 ns in all
+    fail hold/func/FF: -0.022568 ns (at least 0), u_spine/partial_buffers[2].u_skid_buffer/pt_ready$_SDFF_PN0_/QN to u_spine/pt_valid_q[2]$_SDFF_PN0_/SI; 121 of 16765 endpoints miss, by 0.7135 ns in all
+    fail hold/func/SS: -0.020942 ns (at least 0), u_spine/u_packet_parser/pkt_data_q[9]$_DFF_P_/QN to u_spine/u_packet_parser/entries[2].data[25]$_DFF_P_/SI; 92 of 16765 endpoints miss, by 0.839 ns in all
+    fail slew/func/SS: 133 pins over; worst wire11690/A 2.099 ns (at most 0.32), place9702/A 1.922 ns (at most 0.32)
+    fail capacitance/func/SS: 2 pins over; worst u_spine/place10948/Y 94.44 fF (at most 92.16), u_spine/place10142/Y 94.15 fF (at most 92.16)
+    fail pins: 1562 supply pins are on no net of their kind (global_connect ties cells that were added late): htree_root/VDD, htree_root/VSS, htree_branch_south/VDD, ...
+    error run: the current of htree_root, htree_branch_south, htree_launch_u_partition0 and 778 more cannot be counted, since their supply pins are on no supply net
+
+The H-tree script marks its cells dont_touch, and ``global_connect``
+skips such cells (ODB-0383), so their supply pins were never joined. The
+final stage now joins every unconnected supply pin before the final
+database is written (``flow/scripts/asu_top_final_rc.tcl``; odb refuses a
+dont_touch cell, ODB-0369, so the flag is lifted for the connection). The
+hold miss at ``pt_ready`` follows from the clock split of section 5: the
+register now takes its clock from a buffer beside it, earlier than before,
+and the stage after it had no hold repair.
+
+Project checks on the same layout: flat timing (``make flat-timing
+FLAT_WORK=build/flat_t11``; the second PASS path hold line is the fast
+corner's), the top's scan shift simulation, the cell mix and the final
+floorplan check:
+
+::
+
+    MISS setup func  slow    worst    -661.1 ps  TNS    -56272.3 ps  (limit 0)
+    MISS hold  func  slow    worst     -20.9 ps  TNS      -839.0 ps  (limit 0)
+    MISS setup func  fast    worst    -306.7 ps  TNS     -5644.7 ps  (limit 0)
+    MISS hold  func  fast    worst     -22.6 ps  TNS      -554.2 ps  (limit 0)
+    PASS setup shift slow    worst    5543.5 ps  TNS         0.0 ps  (limit 0)
+    MISS hold  shift fast    worst     -22.6 ps  TNS      -554.2 ps  (limit 0)
+    MISS path setup spine_to_partition      -661.1 ps  u_spine/partition_cmd_data[231]$_SDFF_PP0_/QN -> u_partition0/cmd_data_q[39]$_DFF_P_/D
+    PASS path setup partition_to_spine       362.2 ps  u_partition2/err_valid$_SDFF_PN0_/QN -> u_spine/report_valid_q[2]$_SDFF_PN0_/D
+    PASS path setup pt_to_spine              667.0 ps  u_partition1/pt_data[39]$_DFF_P_/QN -> u_spine/pt_data_q[103]$_DFF_P_/D
+    PASS path hold  spine_to_partition       120.8 ps  u_spine/partition_rd_data[894]$_DFF_P_/QN -> u_partition3/rd_data_q[126]$_DFF_P_/D
+    PASS path hold  spine_to_partition        30.2 ps  u_spine/partition_rd_data[885]$_DFF_P_/QN -> u_partition3/rd_data_q[117]$_DFF_P_/D
+    MISS path setup inside_spine            -533.8 ps  u_spine/u_result_output/rows_reserved[2]$_SDFF_PN0_/QN -> u_spine/u_merge/operand[75]$_DFFE_PP_/D
+    MISS path setup top_inputs               -65.9 ps  rst_n -> u_spine/read_valid_pin[1]$_SDFF_PN0_/D
+    PASS insertion delay func  slow      588.2 ps  (limit 590)
+    PASS insertion delay func  fast      415.9 ps  (limit 590)
+    MISS clock skew setup func  slow      170.6 ps  (limit 100)
+    MISS clock skew hold  func  slow      171.3 ps  (limit 100)
+    MISS tap arrival spread func  slow       29.3 ps  (limit 15)
+    INFO  widest tap spread at clkbuf_regs_0_clk/A: u_partition0 263.0, u_partition1 292.3, u_partition2 263.0, u_partition3 292.3
+
+    SCAN PASS top (6_final.odb, verilator): 40 chains, scan flops: 51806, on chains: 51806, longest chain: 1381, shift cycles: 2826
+    PASS top        SLVT share    15.4% of cells  (limit 32%)  8270 of 53652
+    PASS top        hold buffers   8.1% of cell area  (limit under 10%)  6127 buffers, 625.3 um2
+    PASS design     SLVT share    17.1% of cells  (limit 32%)  68066 of 397236
+    PASS design     hold buffers   5.8% of cell area  (limit under 10%)  41151 buffers, 3178.6 um2
+    check_floorplan: every target met
+
+The H-tree's tap arrivals, 1.6 ps apart with placement parasitics after
+the tree, are 29.3 ps apart once routed: the north taps come later. Why
+the routed arms differ was not examined in this run.

@@ -29,6 +29,14 @@ The routed partition of run P9 (158.1 x 173.3 um, M2 to M6 drawn, fill left
 out): accumulator macros in back-to-back pairs on the south edge, query
 macros on the north edge, every port on the east (spine) edge.
 
+![Routed top, run T11](runs/top_route.png)
+
+The routed top of run T11 (485.5 x 356.4 um, M2 to M7 of the top drawn,
+the partitions as abstracts): the spine between the partition pairs, the
+hub east of the east pair below the notch, and the east channel between
+the east partitions, through which every spine-hub wire runs
+(`make top-route-picture`).
+
 ## Documents
 
 | Document | Contents |
@@ -47,13 +55,13 @@ P9 (`runs/p9_partition_route.rst`), laid out from the RTL of this tree with
 the flow of commit 2f78116 (P9 through routing on the flow of commit
 b27fd9e), and from the project's checks on that layout; S5's figures are in
 `runs/signoff.csv`. Top figures come from sign-off run S6 on the routed
-top of run T11 (`runs/t11_top_channel_rows.rst`), laid out with the
-flow of commit 6e173c3 (placement and tree on the flow of commit 0c8f349;
-the final stage before the supply-pin and name fixes of the commit that
-adds this text), against the partition views of P9, and from the
-project's checks on that layout (`build/flat_t11`, scan, cell mix and
-floorplan checks of the same session). Figures with placement parasitics
-are marked.
+top of run T11 (`runs/t11_top_channel_rows.rst`), laid out against the
+partition views of P9 with the flow of commit 6e173c3 through routing
+(placement and tree on the flow of commit 0c8f349) and a final stage
+with the slew swaps' name fix but without the supply-pin fix of commit
+9bdc2b7, and from the project's flat timing, scan, cell-mix and
+floorplan checks on that layout. Figures with placement parasitics are
+marked.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
