@@ -273,3 +273,24 @@ floorplan check:
 The H-tree's tap arrivals, 1.6 ps apart with placement parasitics after
 the tree, are 29.3 ps apart once routed: the north taps come later. Why
 the routed arms differ was not examined in this run.
+
+8 Final stage again, with the supply pins joined
+================================================
+
+The final stage was run again on T11's routed database in a copy of the
+work folder, with the supply-pin fix: ``asu_top_final_rc: 340696 supply
+pins joined to VDD and VSS``, far more than the 1,562 that S6's grid
+check counted; the difference was not broken down by cell kind. ``signoff run --only grid,ir,lvs`` on that
+database (``build/signoff/asu_top_t11f_grid``; not a sign-off run):
+
+::
+
+    PASS  grid         7 of 7 items passed, 233 s
+    PASS  lvs          7 of 7 items passed, 1012 s
+    FAIL  ir           0 of 2 items passed, 1160 s
+            fail drop/VDD: 4.4329 % (at most 2), 31 mV at u_partition3 (285.093, 269.733)
+            fail drop/VSS: 4.6841 % (at most 2), 32.8 mV at u_partition1 (79.029, 269.349)
+            note: static, with ideal supplies: VDD over its 24 pin shapes on M9; VSS over its 25 pin shapes on M9
+
+The top's static drop is over twice its 2% share; the grid above the
+partitions needs more supply points or stronger straps.

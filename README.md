@@ -83,7 +83,7 @@ marked.
 | H-tree tap arrival spread | <= 15 ps | flat 29.3 ps at SS, 27.3 ps at FF, the north taps later (after the tree, placement parasitics: 1.6 ps) | `make flat-timing` on T11 | missed |
 | Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 67.8 ps at 2 of 11,044 register clock pins (S5); top passes (S6 `clocks`) | S5, S6 | partition missed |
 | Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst slew 310.5 ps at SS (S5); top 133 slew pins over 320 ps at SS, worst 2.099 ns, and 2 capacitance pins over (S6) | S5, S6 | top missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS; top not measured: S6's `ir` stopped on 781 cells whose supply pins were on no net | S5, S6 | top open |
+| Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS (S5); top 4.43% on VDD and 4.68% on VSS at the north partitions, from 24 and 25 M9 pin shapes, on the T11 final stage run again with the supply pins joined (`signoff --only grid,ir,lvs`); S6's own `ir` stopped on the unjoined pins | S5, S6 | top missed |
 | DRC, LVS, routing | clean | partition clean (S5: DRC deck, 58 of 288 windows, stock-block rules not judged; LVS by tracing, no ASAP7 deck); top: LVS and routing pass, 0 router violations (S6), DRC see S6 | S5, S6 | see S6 |
 | Top sign-off | every check | S6 SIGNOFF FAIL, see `signoff/pending` | S6 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
@@ -159,6 +159,20 @@ other runs, which is over the 20 minutes aimed at.
   blockage during global placement, soft from design repair on) and
   global routing fits the wires only with M4 and M6 at a 5% adjustment, M2
   at 20%, and 31 extra iterations. There is little room left there.
+- The top's slew, hold and clock balance after routing. Without repair
+  at global routing, 133 pins stay over 320 ps at SS (worst 2.099 ns)
+  after the slew swaps; hold misses by up to 22.6 ps (a scan path in the
+  packet parser, and `pt_ready` of partial buffer 2, whose clock the split
+  before detailed routing made earlier); and the routed H-tree's taps
+  arrive 29.3 ps apart at SS (1.6 ps before routing), the north ones
+  later, so skew through the hierarchy reads 170.6 ps. The cause of the
+  tap spread has not been examined.
+- The top's supply grid: the H-tree's cells are dont_touch, so
+  `global_connect` left their supply pins on no net (S6 grid, ir). The
+  final stage joins them now; on that database grid and LVS pass, and the
+  static drop is 4.43% on VDD and 4.68% on VSS at the north partitions,
+  over twice the top's 2%, with the supplies on 24 and 25 M9 pin shapes.
+  The top grid needs more or closer supply points or wider straps.
 - The partition: two register clock pins at 67.8 ps at TT (limit 60)
   on a leaf that also carries the clock pins of `u_accum_ram/u_macro3`,
   30 um away. `flow/scripts/asu_cts_finish.tcl` hangs each macro's clock
