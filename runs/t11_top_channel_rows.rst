@@ -294,3 +294,7 @@ database (``build/signoff/asu_top_t11f_grid``; not a sign-off run):
 
 The top's static drop is over twice its 2% share; the grid above the
 partitions needs more supply points or stronger straps.
+
+S6's ``drc``, ``coverage``, ``levels`` and ``record`` checks had not ended
+when this record was committed (the DRC deck had finished 302 windows of
+the top's GDS after about 50 minutes), so S6 has no verdict line here.

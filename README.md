@@ -14,8 +14,9 @@ utilization (run P9) and its last sign-off run, S5, is open on one item:
 two register clock pins over the 60 ps clock-pin slew limit at TT, on a
 leaf that also carries a macro's clock pins. The top of the L outline is
 routed to GDS for the first time (run T11: 0 global-route overflow, 0
-router violations) and has had its first whole sign-off run, S6, which
-fails: setup misses by up to 586.6 ps at SS on command-data paths from
+router violations) and has had its first whole sign-off run, S6, whose
+`drc`, `coverage`, `levels` and `record` checks had not ended when these
+figures were written (its DRC had finished 302 windows), and which fails: setup misses by up to 586.6 ps at SS on command-data paths from
 spine registers placed in the hub to the partitions' pins, 133
 pins are over the slew limit because the top routes without repair at
 global routing, hold misses by 22.6 ps, and the supply pins of the
@@ -84,8 +85,8 @@ marked.
 | Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 67.8 ps at 2 of 11,044 register clock pins (S5); top passes (S6 `clocks`) | S5, S6 | partition missed |
 | Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst slew 310.5 ps at SS (S5); top 133 slew pins over 320 ps at SS, worst 2.099 ns, and 2 capacitance pins over (S6) | S5, S6 | top missed |
 | Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS (S5); top 4.43% on VDD and 4.68% on VSS at the north partitions, from 24 and 25 M9 pin shapes, on the T11 final stage run again with the supply pins joined (`signoff --only grid,ir,lvs`); S6's own `ir` stopped on the unjoined pins | S5, S6 | top missed |
-| DRC, LVS, routing | clean | partition clean (S5: DRC deck, 58 of 288 windows, stock-block rules not judged; LVS by tracing, no ASAP7 deck); top: LVS and routing pass, 0 router violations (S6), DRC see S6 | S5, S6 | see S6 |
-| Top sign-off | every check | S6 SIGNOFF FAIL, see `signoff/pending` | S6 | open |
+| DRC, LVS, routing | clean | partition clean (S5: DRC deck, 58 of 288 windows, stock-block rules not judged; LVS by tracing, no ASAP7 deck); top: LVS and routing pass, 0 router violations (S6); its DRC had not ended | S5, S6 | top DRC open |
+| Top sign-off | every check | S6: slack, electrical, grid and ir fail; drc, coverage, levels and record had not ended at this commit; see `signoff/pending` | S6 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition | S5 | met |
 | Coverage, lines / branches | 90% / 90% | 100% / 99.8% after the listed exclusions | S5 | met |
@@ -134,9 +135,9 @@ each to its end, and fails if any failed. It has not yet run whole.
 lock,design,bench` and `--only mutants` at both levels) beside `make
 ci-flow` (the partition through placement, `flow/check_floorplan.tcl` on
 the placed partition, and `signoff --early` on the placed partition and the
-synthesized top). It passed ("ci: 2 passed, 0 failed") in 26 minutes in a
-clean clone with an empty HOME on this machine on commit 3f71d23, beside
-other runs, which is over the 20 minutes aimed at.
+synthesized top). It passed ("ci: 2 passed, 0 failed") in about 30
+minutes in a clean clone with an empty HOME on this machine on commit
+e7072a2, beside a sign-off run, which is over the 20 minutes aimed at.
 
 ## Open items
 
