@@ -41,6 +41,7 @@
   "bench": {
     "top": "asu_tb",
     "files": [
+      "rtl/asu_command_pins.v",
       "rtl/asu_error_merge.v",
       "rtl/asu_fp_div.v",
       "rtl/asu_fp_to_bf16.v",

@@ -6,6 +6,7 @@
     "rtl/asu_accum_ram.v",
     "rtl/asu_beat_buffer.v",
     "rtl/asu_clock_gate.v",
+    "rtl/asu_command_pins.v",
     "rtl/asu_drain.v",
     "rtl/asu_drain_buffer.v",
     "rtl/asu_e4m3_decode.v",

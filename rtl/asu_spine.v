@@ -45,10 +45,10 @@ module asu_spine (
     output reg  [3:0]    partition_rd_valid,
     output reg  [31:0]   partition_rd_tag,
     output reg  [1023:0] partition_rd_data,
-    output reg  [3:0]    partition_cmd_valid,
-    output reg  [7:0]    partition_cmd_op,
-    output reg  [11:0]   partition_cmd_slot,
-    output reg  [255:0]  partition_cmd_data,
+    output wire [3:0]    partition_cmd_valid,
+    output wire [7:0]    partition_cmd_op,
+    output wire [11:0]   partition_cmd_slot,
+    output wire [255:0]  partition_cmd_data,
     input  wire [3:0]    partition_done_valid,
     input  wire [11:0]   partition_done_slot,
     input  wire [3:0]    partition_done_error,
@@ -252,8 +252,6 @@ always @(posedge clk) begin
         command_valid_q <= drain_issue | packet_issue;
 end
 
-// The data of a drain command is cleared at the partition pins, where the
-// select comes from a register, to keep the drain request's fanout small.
 always @(posedge clk) begin
     command_op_q   <= drain_issue ? COMMAND_DRAIN : packet_op;
     command_slot_q <= drain_issue ? drain_slot : packet_slot;
@@ -261,24 +259,27 @@ always @(posedge clk) begin
     command_rows_q <= packet_valid_rows;
 end
 
-wire command_drain = (command_op_q == COMMAND_DRAIN);
-
-// valid rows of the last block, bits [20:16] of a setup command, per partition
+// One register set for each partition, placed at its pins. In one module
+// synthesis merged the four sets, equal but for the row bits, into one
+// that fed all four partitions from the hub.
 genvar group;
 generate
     for (group = 0; group < 4; group = group + 1) begin : command_pins
-        always @(posedge clk) begin
-            if (!reset_n)
-                partition_cmd_valid[group] <= 1'b0;
-            else
-                partition_cmd_valid[group] <= command_valid_q;
-        end
-
-        always @(posedge clk) begin
-            partition_cmd_op[2*group +: 2]    <= command_op_q;
-            partition_cmd_slot[3*group +: 3]  <= command_slot_q;
-            partition_cmd_data[64*group +: 64] <= command_drain ? 64'd0 : (command_data_q | {43'd0, command_rows_q[5*group +: 5], 16'd0});
-        end
+        asu_command_pins #(
+            .DRAIN_OP (COMMAND_DRAIN)
+        ) u_command_pins (
+            .clk           (clk),
+            .reset_n       (reset_n),
+            .command_valid (command_valid_q),
+            .command_op    (command_op_q),
+            .command_slot  (command_slot_q),
+            .command_data  (command_data_q),
+            .command_rows  (command_rows_q[5*group +: 5]),
+            .cmd_valid     (partition_cmd_valid[group]),
+            .cmd_op        (partition_cmd_op[2*group +: 2]),
+            .cmd_slot      (partition_cmd_slot[3*group +: 3]),
+            .cmd_data      (partition_cmd_data[64*group +: 64])
+        );
     end
 endgenerate
 

@@ -12,7 +12,7 @@ vectors=$work/vectors
 jobs=${NUM_CORES:-4}
 mkdir -p "$work"
 
-spine_files="asu_spine.v asu_packet_parser.v asu_slot_table.v asu_skid_buffer.v asu_merge.v
+spine_files="asu_spine.v asu_command_pins.v asu_packet_parser.v asu_slot_table.v asu_skid_buffer.v asu_merge.v
              asu_result_output.v asu_error_merge.v asu_fp_add.v asu_fp_mul.v asu_fp_exp.v
              asu_fp_div.v asu_fp_greater.v asu_fp_to_bf16.v"
 sources=()
