@@ -50,8 +50,12 @@ proc net_driver_location {net} {
 # ============================================================================
 # Macro clock pins
 # ============================================================================
-# Each pin joins the leaf net whose buffer is nearest, so the macro is
-# clocked with the registers around it.
+# Each macro gets a copy of the leaf buffer nearest its clock pins, placed
+# beside them and driven from that buffer's input net, so the macro is
+# clocked with the registers around it. Hung on the leaf net itself, the
+# macro's pins and the wire to them slowed the leaf (run P9: two register
+# clock pins at 67.8 ps of slew at TT against 60 ps).
+set dbu [$block getDbUnitsPerMicron]
 set leaves [free_leaf_nets $block]
 if {![llength $leaves]} {
     error "asu_cts_finish: the clock tree has no leaf net"
@@ -61,12 +65,28 @@ foreach net $leaves {
     lappend leaf_places [list $net {*}[net_driver_location $net]]
 }
 
+set macro_pins [dict create]
 foreach pin $::asu_macro_clock_pins {
     lassign $pin inst_name pin_name
-    set iterm [[$block findInst $inst_name] findITerm $pin_name]
-    set box [$iterm getBBox]
-    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    dict lappend macro_pins $inst_name $pin_name
+}
+
+set macro_buffers {}
+dict for {inst_name pin_names} $macro_pins {
+    set macro [$block findInst $inst_name]
+    set iterms {}
+    set pin_x 0
+    set pin_y 0
+    foreach pin_name $pin_names {
+        set iterm [$macro findITerm $pin_name]
+        set box [$iterm getBBox]
+        incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend iterms $iterm
+    }
+    set pin_x [expr {$pin_x / [llength $iterms]}]
+    set pin_y [expr {$pin_y / [llength $iterms]}]
+
     set best ""
     foreach place $leaf_places {
         lassign $place net x y
@@ -76,9 +96,61 @@ foreach pin $::asu_macro_clock_pins {
             set best_distance $distance
         }
     }
-    $iterm connect $best
-    puts [format "asu_cts_finish: %s/%s on %s, %.1f um from its buffer" $inst_name $pin_name \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set leaf_buffer [$iterm getInst]
+        }
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+
+    set tag    [string map {/ _} $inst_name]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_macro_$tag]
+    set net    [odb::dbNet_create $block clknet_macro_$tag]
+    if {$buffer eq "NULL" || $net eq "NULL"} {
+        error "asu_cts_finish: clkbuf_macro_$tag or clknet_macro_$tag exists already"
+    }
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    foreach iterm [$buffer getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "POWER"} {
+            $iterm connect [$block findNet VDD]
+        } elseif {[[$iterm getMTerm] getSigType] eq "GROUND"} {
+            $iterm connect [$block findNet VSS]
+        }
+    }
+
+    # Outside the macro, on the edge that its clock pins sit on
+    set box   [$macro getBBox]
+    set width [[$leaf_buffer getMaster] getWidth]
+    if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+        set x [expr {[$box xMin] - $width - 2 * $dbu}]
+    } else {
+        set x [expr {[$box xMax] + 2 * $dbu}]
+    }
+    $buffer setLocation $x $pin_y
+    $buffer setPlacementStatus PLACED
+    lappend macro_buffers $buffer
+    puts [format "asu_cts_finish: %s clock pins on %s, beside %s %.1f um away, driven from %s" \
+        $inst_name [$net getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}] \
+        [$parent getName]]
+}
+
+# Only the new buffers move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $macro_buffers $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
 }
 
 # ============================================================================
