@@ -26,17 +26,24 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 # The spine's centre line lies midway between the partitions' facing
-# edges. Each M7 pair (0.544 + 0.544 + 0.544 um) is set so that the line
-# falls in the middle of the 18.4 um gap between pairs: at a fixed offset
-# of 2 um a VDD strap covered it once the partitions shrank, and the feed
-# was routed on M5.
+# edges, and stays in the middle of a gap between M7 pairs for the clock
+# feed: at a fixed offset a VDD strap covered it once the partitions
+# shrank, and the feed was routed on M5. The M7 pitch is also chosen so
+# that a pair runs over each partition's centre line. The IR analysis
+# feeds a hardened partition's current into the middle of each of its M6
+# supply pins, and with the nearest M7 strap 7 um away on a 20 um pitch
+# the static drop came to 4.43% on VDD (run T11, against 2%). Each M9
+# pair lies over an M7 pair, and M8 runs at half the M7 pitch, so that the
+# current at a partition's centre line climbs short stacks to M9.
 set west_edge {}
 set east_edge {}
+set west_centre {}
 foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] eq "asu_partition"} {
         set box [$inst getBBox]
         if {[$inst getOrient] eq "R0"} {
             lappend west_edge [$box xMax]
+            lappend west_centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
         } else {
             lappend east_edge [$box xMin]
         }
@@ -46,14 +53,21 @@ if {[llength $west_edge] != 2 || [llength $east_edge] != 2} {
     error "asu_top_pdn: expected two partitions in R0 and two mirrored"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set axis [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2.0 / $dbu}]
-set m7_pitch 20.0
-set m7_pair  [expr {3 * 0.544}]
+set axis   [expr {([tcl::mathfunc::max {*}$west_edge] + [tcl::mathfunc::min {*}$east_edge]) / 2.0 / $dbu}]
+set centre [expr {[tcl::mathfunc::max {*}$west_centre] / $dbu}]
+
+# Pair centres at axis +- (n + 1/2) pitch, one of them on the centre line
+set half_pitches [expr {round(($axis - $centre) / 20.0 - 0.5)}]
+set m7_pitch  [format %.3f [expr {($axis - $centre) / ($half_pitches + 0.5)}]]
+set m7_pair   [expr {3 * 0.544}]
 set m7_offset [format %.3f [expr {fmod($axis - $m7_pair - ($m7_pitch - $m7_pair) / 2.0 + 10 * $m7_pitch, $m7_pitch)}]]
-puts "asu_top_pdn: spine axis at $axis um, M7 strap offset $m7_offset um"
+set m9_offset [format %.3f [expr {$m7_offset + $m7_pair / 2.0 - 2.4}]]
+set m8_pitch  [format %.3f [expr {$m7_pitch / 2.0}]]
+puts "asu_top_pdn: spine axis at $axis um, partition centre line at $centre um"
+puts "asu_top_pdn: M7 and M9 pitch $m7_pitch um, M7 offset $m7_offset um, M9 offset $m9_offset um, M8 pitch $m8_pitch um"
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch $m8_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch $m7_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
