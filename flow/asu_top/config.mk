@@ -102,14 +102,13 @@ export ASU_ROUTING_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_ANTENNA_REPAIR  = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/asu_top_grt_layers.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
-# Repair at global routing stalls: in run T11 repair_timing spent over 20
-# minutes in the incremental global route of its setup moves (maze routing
-# through the full channel) at -184.6 ps, from -381.6 ps, and was stopped.
-# The stage routes only. The paths it worked on start at command-data
-# registers that synthesis shares among the four partitions and the placer
-# put in the hub, 300 um from the pins (runs/t11_top_channel_rows.rst);
-# that is for synthesis and placement to mend.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global routing stalled in run T11: repair_timing spent over 20
+# minutes in the incremental global route of its setup moves at -184.6 ps,
+# from -381.6 ps, on paths from command-data registers that synthesis had
+# shared among the four partitions and the placer had put in the hub.
+# Those registers are now kept apart for each partition, and the repair
+# runs again, for slew and hold on global-route parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
 
 # Design repair keeps a margin under the SDC's 320 ps slew and the

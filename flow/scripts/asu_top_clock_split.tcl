@@ -1,22 +1,23 @@
 # ============================================================================
 # asu_top_clock_split.tcl : far clock sinks onto a sibling leaf buffer
 # ============================================================================
-# Sourced by asu_top_route_guides.tcl (PRE_DETAIL_ROUTE_TCL) before
-# detailed routing, with the global routes in place. The tree builder's
-# sink clustering left a few register clock pins far from their leaf
-# buffer: in run T11 the leaf
-# clkbuf_leaf_22_launch_clk_u_partition2 drove registers from y = 38 um
-# to y = 187 um, and its far pins read 109.4 and 77.2 ps of slew at TT
-# with placement parasitics, against sign-off's clock-pin limit of 60 ps.
+# Sourced by asu_top_cts_finish.tcl once the tree stands, ahead of timing
+# repair, so that hold is repaired around the moved sinks. The tree
+# builder's sink clustering left a few register clock pins far from their
+# leaf buffer: in run T11 the leaf clkbuf_leaf_22_launch_clk_u_partition2
+# drove registers from y = 38 um to y = 187 um, and its far pins read
+# 109.4 and 77.2 ps of slew at TT with placement parasitics, against
+# sign-off's clock-pin limit of 60 ps. Run before detailed routing instead
+# (T11), the split made one register's clock earlier after hold repair,
+# and hold failed there by 20.9 ps at SS.
 #
 # For each leaf net driven by a clock buffer, the register clock pins that
 # lie more than asu_split_distance from the buffer are grouped (each group
 # within asu_split_group of its first pin) and moved to a copy of the leaf
 # buffer placed at the group's centre and driven from the leaf buffer's
 # own input net, so that the group keeps the leaf's number of stages. The
-# new buffers are legalized with every other cell locked and the changed
-# nets are routed again globally in incremental mode; detailed routing
-# then routes every net as usual.
+# new buffers are legalized with every other cell locked. Where global
+# routes exist, the changed nets are routed again in incremental mode.
 
 set asu_split_distance 60.0
 set asu_split_group    30.0
@@ -95,7 +96,10 @@ if {![llength $::asu_split_plan]} {
 # ============================================================================
 # Sibling buffers
 # ============================================================================
-global_route -start_incremental
+set routed [grt::have_routes]
+if {$routed} {
+    global_route -start_incremental
+}
 
 set ::asu_split_new {}
 set ::asu_split_nets {}
@@ -152,7 +156,9 @@ foreach buffer $::asu_split_new {
     puts [format "asu_top_clock_split: %s at %.3f %.3f um" [$buffer getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
-global_route -end_incremental
-if {![grt::have_routes]} {
-    error "asu_top_clock_split: no global routes after the incremental route"
+if {$routed} {
+    global_route -end_incremental
+    if {![grt::have_routes]} {
+        error "asu_top_clock_split: no global routes after the incremental route"
+    }
 }

@@ -17,6 +17,9 @@ htree_pad_trees
 # are tied here.
 global_connect
 
+# Register clock pins far from their leaf buffer move to a sibling buffer
+source [file join [file dirname [info script]] asu_top_clock_split.tcl]
+
 # ============================================================================
 # Timing after the tree
 # ============================================================================

@@ -10,7 +10,3 @@ if {![grt::have_routes]} {
 if {![grt::have_routes]} {
     error "asu_top_route_guides: no global routes after reading route.guide"
 }
-
-# Register clock pins far from their leaf buffer move to a sibling buffer
-# before the detailed router runs.
-source [file join [file dirname [info script]] asu_top_clock_split.tcl]
