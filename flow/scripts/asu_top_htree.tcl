@@ -714,6 +714,12 @@ check_placement
 # guides for the tree nets alone, so it routes them and only them, with
 # its own pin access. Their wires are then marked FIXED, so that later
 # routing keeps them.
+#
+# The planned layer is guided as one strip through the driver's pin, with
+# a bridge one layer down from each load to it. Guided over the whole
+# span, the trunk was routed from the root to the south branch and on
+# from there to the north one (M7 273.5 um for a 183 um span), which made
+# the north taps 29 ps late once routed (run T11).
 proc htree_guides {net layer_name} {
     set tech [ord::get_db_tech]
     set top [$tech findLayer $layer_name]
@@ -723,10 +729,14 @@ proc htree_guides {net layer_name} {
         set box [$iterm getBBox]
         set geometry [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$geometry getTechLayer] getRoutingLevel]]
+        if {[$iterm isOutputSignal]} {
+            set driver [lrange [lindex $boxes end] 0 3]
+        }
     }
     foreach bterm [$net getBTerms] {
         set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
         lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$box getTechLayer] getRoutingLevel]]
+        set driver [lrange [lindex $boxes end] 0 3]
     }
     set span [list {*}[lrange [lindex $boxes 0] 0 3]]
     foreach box $boxes {
@@ -740,9 +750,32 @@ proc htree_guides {net layer_name} {
                 [odb::Rect -args [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]] 0
         }
     }
-    lassign $span x1 y1 x2 y2
+
+    # Strip through the driver, bridges to it one layer down
+    lassign $span span_x1 span_y1 span_x2 span_y2
+    lassign $driver driver_x1 driver_y1 driver_x2 driver_y2
+    set below [$tech findRoutingLayer [expr {[$top getRoutingLevel] - 1}]]
+    set vertical [expr {[$top getDirection] eq "VERTICAL"}]
+    if {$vertical} {
+        set strip [list $driver_x1 $span_y1 $driver_x2 $span_y2]
+    } else {
+        set strip [list $span_x1 $driver_y1 $span_x2 $driver_y2]
+    }
+    lassign $strip x1 y1 x2 y2
     odb::dbGuide_create $net $top $top \
         [odb::Rect -args [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]] 0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        if {$vertical} {
+            set x1 [expr {min($x1, $driver_x1)}]
+            set x2 [expr {max($x2, $driver_x2)}]
+        } else {
+            set y1 [expr {min($y1, $driver_y1)}]
+            set y2 [expr {max($y2, $driver_y2)}]
+        }
+        odb::dbGuide_create $net $below $top \
+            [odb::Rect -args [expr {$x1 - $bloat}] [expr {$y1 - $bloat}] [expr {$x2 + $bloat}] [expr {$y2 + $bloat}]] 0
+    }
 }
 
 # The router writes ROUTED paths. Each wire is decoded and encoded again
@@ -901,6 +934,10 @@ foreach net $routed_nets {
     set span [expr {max([$span dx], [$span dy])}]
     if {$planned ne "M4" && (![dict exists $lengths $planned] || [dict get $lengths $planned] < 0.9 * $span)} {
         error "asu_top_htree: [$net getName] runs mainly off $planned"
+    }
+    # Placement parasitics don't see a detour, so it is caught here
+    if {$planned ne "M4" && [dict get $lengths $planned] > 1.05 * $span + 2 * $dbu} {
+        error "asu_top_htree: [$net getName] has [htree_um [dict get $lengths $planned]] um on $planned for a span of [htree_um $span] um"
     }
     $net setDoNotTouch 1
 }
