@@ -376,7 +376,10 @@ top on M1 to M7, and M8 and M9 carry power.
 
 The grid has followpins on M1 and M2 and straps on M5 and M6 in the
 partitions and the spine, and straps on M8 and M9 at the top, fed from bumps
-on M9. The partitions' supply pins are on M6. The 3% static IR budget is
+on M9. The partitions' supply pins are on M6. At the top, M7 and M9 pairs
+run at the same pitch, one over each partition's centre line, and M8 runs
+at half that pitch, because the IR analysis draws a hardened partition's
+current at the middle of each of its M6 pins. The 3% static IR budget is
 split into 1% inside a partition and 2% at the top, because the drops add.
 IR analysis assumes 2.0 mW per fakeregfile_128x64 and 1.2 mW per
 fakeregfile_64x64 at full rate.

@@ -249,6 +249,26 @@ flow of each run are given in its record.
      - 0
      - 53,652
      - ``t11_top_channel_rows.rst``
+   * - P11
+     - partition
+     - routed, sign-off S7
+     - +52.4
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 1 (M3 corner spacing)
+     - 85,621
+     - ``p11_partition_macro_leaf.rst``
+   * - T12
+     - top
+     - tree; global routing did not converge
+     - +3.5 (tree, estimate)
+     - 0
+     - +10.5 (tree, estimate)
+     - not converged
+     - not run
+     - not counted
+     - ``t12_top_command_pins.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in

@@ -9,25 +9,29 @@ partitions (`asu_partition`, one per bank group) around a spine
 (`asu_spine`), with 24 two-port register-file macros, one clock of 1.0 GHz
 and full scan, in ASAP7.
 
-The block is not signed off. The partition is routed to GDS at 52.1%
-utilization (run P9) and its last sign-off run, S5, is open on one item:
-two register clock pins over the 60 ps clock-pin slew limit at TT, on a
-leaf that also carries a macro's clock pins. The top of the L outline is
-routed to GDS for the first time (run T11: 0 global-route overflow, 0
-router violations) and has had its first whole sign-off run, S6, whose
-`drc`, `coverage`, `levels` and `record` checks had not ended when these
-figures were written (its DRC had finished 302 windows), and which fails: setup misses by up to 586.6 ps at SS on command-data paths from
-spine registers placed in the hub to the partitions' pins, 133
-pins are over the slew limit because the top routes without repair at
-global routing, hold misses by 22.6 ps, and the supply pins of the
-H-tree's cells were on no net (grid, ir). Flat timing of the whole design
-gives -661.1 ps of setup and -22.6 ps of hold. The open items are listed
-in `signoff/pending` and below.
+The block is not signed off. The partition is routed to GDS at 52.0%
+utilization (run P11) and its last sign-off run, S7, fails three items
+that stand in `signoff/pending`: 30 pins over the 320 ps slew limit at FF
+(worst 349.6 ps) on the loads of one buffer, and one M3 corner-spacing
+marker that both the router's check and the DRC deck report. The clock-pin
+slew that held S5 open is met now. The top's last routed layout is run
+T11, whose whole sign-off run S6 fails on setup (-586.6 ps at SS), slew,
+hold and the supply pins. Run T12 mends T11's causes one by one (command
+registers at the pins, a grid that feeds the partitions' centre lines, a
+straight H-tree trunk, the clock split ahead of hold repair, repair at
+global routing) and meets timing after the tree (+3.5 ps setup, +10.5 ps
+hold, placement parasitics), but its placement puts the whole merge in
+the hub and does not route globally: the east channel between the east
+partitions is full (`runs/t12_top_command_pins.rst`). The flow of this
+commit carries that placement, so `make top-final` does not end. Flat
+timing of the whole design (T11 with P9) gives -661.1 ps of setup and
+-22.6 ps of hold. The open items are listed in `signoff/pending` and
+below.
 
 ![Routed partition, run P9](runs/partition_route.png)
 
 The routed partition of run P9 (158.1 x 173.3 um, M2 to M6 drawn, fill left
-out): accumulator macros in back-to-back pairs on the south edge, query
+out; P11 keeps P9's placement): accumulator macros in back-to-back pairs on the south edge, query
 macros on the north edge, every port on the east (spine) edge.
 
 ![Routed top, run T11](runs/top_route.png)
@@ -51,48 +55,50 @@ the east partitions, through which every spine-hub wire runs
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-Partition figures come from sign-off run S5 on the routed partition of run
-P9 (`runs/p9_partition_route.rst`), laid out from the RTL of this tree with
-the flow of commit 2f78116 (P9 through routing on the flow of commit
-b27fd9e), and from the project's checks on that layout; S5's figures are in
-`runs/signoff.csv`. Top figures come from sign-off run S6 on the routed
-top of run T11 (`runs/t11_top_channel_rows.rst`), laid out against the
-partition views of P9 with the flow of commit 6e173c3 through routing
-(placement and tree on the flow of commit 0c8f349) and a final stage
-with the slew swaps' name fix but without the supply-pin fix of commit
-9bdc2b7, and from the project's flat timing, scan, cell-mix and
-floorplan checks on that layout. Figures with placement parasitics are
+Partition figures come from sign-off run S7 on the routed partition of run
+P11 (`runs/p11_partition_macro_leaf.rst`), laid out from the RTL of this
+tree with the flow of commit 8d353b1 from the tree stage on (placement of
+run P9, flow of commit b27fd9e, byte-identical netlist), and from the
+project's checks on that layout. Top figures come from sign-off run S6 on
+the routed top of run T11 (`runs/t11_top_channel_rows.rst`), laid out
+against the partition views of P9 with the flow of commit 6e173c3 through
+routing (placement and tree on the flow of commit 0c8f349) and a final
+stage with the slew swaps' name fix but without the supply-pin fix of
+commit 9bdc2b7, and from the project's flat timing, scan, cell-mix and
+floorplan checks on that layout (with P9's final partition). Run T12
+(`runs/t12_top_command_pins.rst`) is not routed; its figures are marked
+where they stand beside T11's. Figures with placement parasitics are
 marked.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, partition, SS / TT / FF | WNS >= 0 | +54.1 / +317.6 / +430.4 ps | S5 | met |
-| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +17.1 / +12.4 / +8.0 ps | S5 | met |
-| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup -586.6 / -399.2 / -260.5 ps, hold -20.9 / -19.7 / -22.6 ps (after the tree: -1.2 ps setup, +13.3 ps hold, placement parasitics) | S6, T11 | missed |
+| Setup, partition, SS / TT / FF | WNS >= 0 | +52.4 / +307.9 / +417.6 ps | S7 | met |
+| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.5 / +11.6 / +7.6 ps | S7 | met |
+| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup -586.6 / -399.2 / -260.5 ps, hold -20.9 / -19.7 / -22.6 ps (T11 after the tree: -1.2 ps setup, +13.3 ps hold, placement parasitics); T12 after the tree +3.5 ps setup, +10.5 ps hold (placement parasitics, not routed) | S6, T11, T12 | missed |
 | Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition -661.1 / +120.8 ps, partition to spine +362.2 / +46.6 ps, `pt` paths +667.0 / +46.6 ps; FF: spine to partition -306.7 / +30.2 ps; whole design SS -661.1 / -20.9 ps, FF -306.7 / -22.6 ps; shift mode hold -20.9 / -22.6 ps | `make flat-timing` on T11 | missed |
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival; sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
-| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S5, bench `+test=workload` | met |
-| Cells per partition | estimate 27,000, ceiling 54,000 | 79,463 synthesized, 85,896 routed | P9, S5 | over |
+| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S7, bench `+test=workload` | met |
+| Cells per partition | estimate 27,000, ceiling 54,000 | 79,463 synthesized, 85,621 routed | P11, S7 | over |
 | Cells of the spine | estimate 14,000, ceiling 28,000 | 43,621 synthesized, 53,652 routed | T11 | over |
-| Partition utilization | 52% | 52.1% routed | P9, `flow/check_floorplan.tcl` | met |
+| Partition utilization | 52% | 52.0% routed | P11, `flow/check_floorplan.tcl` and S7 | met |
 | Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on the T11 final | met |
 | SLVT share | <= 32% of cells | partition 17.4%, top 15.4%, design 17.1% | `flow/checks/asu_cell_mix.tcl`, P9 and T11 | met |
 | Hold buffers | < 10% of cell area | partition 5.4% (8,756 buffers), top 8.1% (6,127), design 5.8% | `flow/checks/asu_cell_mix.tcl`, P9 and T11 | met |
 | Insertion delay | <= 590 ps | flat 588.2 ps at SS, 415.9 ps at FF (partition alone 280.6 ps, S3) | `make flat-timing` on T11 | met |
 | Skew through the hierarchy | <= 100 ps | flat 170.6 ps setup, 171.3 ps hold at SS; 114.7 / 131.8 ps at FF (after the tree, placement parasitics: 69.8 ps) | `make flat-timing` on T11 | missed |
-| H-tree tap arrival spread | <= 15 ps | flat 29.3 ps at SS, 27.3 ps at FF, the north taps later (after the tree, placement parasitics: 1.6 ps) | `make flat-timing` on T11 | missed |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 67.8 ps at 2 of 11,044 register clock pins (S5); top passes (S6 `clocks`) | S5, S6 | partition missed |
-| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst slew 310.5 ps at SS (S5); top 133 slew pins over 320 ps at SS, worst 2.099 ns, and 2 capacitance pins over (S6) | S5, S6 | top missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.59% on VDD and VSS (S5); top 4.43% on VDD and 4.68% on VSS at the north partitions, from 24 and 25 M9 pin shapes, on the T11 final stage run again with the supply pins joined (`signoff --only grid,ir,lvs`); S6's own `ir` stopped on the unjoined pins | S5, S6 | top missed |
-| DRC, LVS, routing | clean | partition clean (S5: DRC deck, 58 of 288 windows, stock-block rules not judged; LVS by tracing, no ASAP7 deck); top: LVS and routing pass, 0 router violations (S6); its DRC had not ended | S5, S6 | top DRC open |
-| Top sign-off | every check | S6: slack, electrical, grid and ir fail; drc, coverage, levels and record had not ended at this commit; see `signoff/pending` | S6 | open |
+| H-tree tap arrival spread | <= 15 ps | flat 29.3 ps at SS, 27.3 ps at FF, the north taps later (after the tree, placement parasitics: 1.6 ps); the routed trunk ran as a chain root-south-north, and re-routed alone with the guides of this commit it gave 6.1 ps on a copy of T11 (estimate) | `make flat-timing` on T11 | missed |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition passes (S7 `clocks`; 67.8 ps at 2 pins in S5 before the macro leaves); top passes (S6 `clocks`); T12 after the tree: 91.8 ps at SS on a register clock pin (placement parasitics) | S7, S6 | met on the routed layouts |
+| Slew, capacitance, fanout | Liberty and SDC | partition 30 pins over 320 ps at FF and 6 at TT, worst 349.6 ps, the loads of one buffer (S7); top 133 slew pins over 320 ps at SS, worst 2.099 ns, and 2 capacitance pins over (S6) | S7, S6 | missed |
+| Static IR drop | <= 1% partition, 2% top | partition 0.71% (S7); top 4.43% on VDD and 4.68% on VSS at the north partitions on the T11 final stage run again with the supply pins joined (`signoff --only grid,ir,lvs`); with the grid of this commit rebuilt on a copy of that database, 1.00% VDD (estimate with OpenROAD's static analysis, not a sign-off run) | S7, S6, T12 record | top missed on T11 |
+| DRC, LVS, routing | clean | partition: one M3 corner-spacing marker in both the router's check and the DRC deck (S7; deck on 58 of 288 windows, stock-block rules not judged), LVS by tracing passes (no ASAP7 deck); top: LVS and routing pass, 0 router violations, DRC had not ended (S6) | S7, S6 | partition missed, top DRC open |
+| Top sign-off | every check | S6: slack, electrical, grid and ir fail; drc, coverage, levels and record had not ended; T12 is not routed; see `signoff/pending` | S6 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition | S5 | met |
-| Coverage, lines / branches | 90% / 90% | 100% / 99.8% after the listed exclusions | S5 | met |
-| Gate simulation | every run | 22 of 22 at the partition | S5 | met |
-| RTL against the final netlist | proof or random runs | pass, 138 of 33,767 points on random runs | S5 | met |
-| Scan shift, final netlists | every chain | partition 8 chains pass (P9); top 40 chains, 51,806 scan flops, pass (T11 final) | `tests/scan/run_scan.sh` | met |
+| Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition (S7); top passes with the command-pin module (`--only mutants,coverage,bench`, this tree) | S7 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 99.8% after the listed exclusions (S7); top passes (this tree) | S7 | met |
+| Gate simulation | every run | 22 of 22 at the partition | S7 | met |
+| RTL against the final netlist | proof or random runs | pass, 138 of 33,767 points on random runs | S7 | met |
+| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (P11); top 40 chains, 51,806 scan flops, pass (T11 final) | `tests/scan/run_scan.sh` | met |
 | Four-state reset check | no unknown control output | pass, 1,034 cycles after reset | `make check-xcheck` on this tree | met |
 
 ## Using the repository
@@ -141,53 +147,39 @@ e7072a2, beside a sign-off run, which is over the 20 minutes aimed at.
 
 ## Open items
 
-- The top's timing. Run T11 (`runs/t11_top_channel_rows.rst`) is the first
-  top of this outline routed to GDS, but global routing's parasitics put
-  setup at -381.6 ps at SS on command-data pins of `u_partition1`, and
-  repair at global routing stalled in its incremental routes (stopped
-  after 20 minutes at -184.6 ps), so the stage now routes without repair
-  (`SKIP_INCREMENTAL_REPAIR`). The paths start at spine registers placed in
-  the hub, about 300 um from the pins: synthesis kept one register for
-  each bit of the command data that the four partitions share
-  (`partition_cmd_data` in `rtl/asu_spine.v`, equal but for the row bits),
-  so it belongs to no partition's launch tree and the placer put it near
-  its drivers. The next
-  top needs those registers kept apart per partition and held at the
-  partition's pins, as the architecture places launch registers.
-- The east channel is the only path between the spine and the hub (the
-  partitions block M1 to M6, M7 runs north-south and M8 and M9 carry
-  power). Run T11 keeps its rows for buffers only (a hard placement
-  blockage during global placement, soft from design repair on) and
-  global routing fits the wires only with M4 and M6 at a 5% adjustment, M2
-  at 20%, and 31 extra iterations. There is little room left there.
-- The top's slew, hold and clock balance after routing. Without repair
-  at global routing, 133 pins stay over 320 ps at SS (worst 2.099 ns)
-  after the slew swaps; hold misses by up to 22.6 ps (a scan path in the
-  packet parser, and `pt_ready` of partial buffer 2, whose clock the split
-  before detailed routing made earlier); and the routed H-tree's taps
-  arrive 29.3 ps apart at SS (1.6 ps before routing), the north ones
-  later, so skew through the hierarchy reads 170.6 ps. The cause of the
-  tap spread has not been examined.
-- The top's supply grid: the H-tree's cells are dont_touch, so
-  `global_connect` left their supply pins on no net (S6 grid, ir). The
-  final stage joins them now; on that database grid and LVS pass, and the
-  static drop is 4.43% on VDD and 4.68% on VSS at the north partitions,
-  over twice the top's 2%, with the supplies on 24 and 25 M9 pin shapes.
-  The top grid needs more or closer supply points or wider straps.
-- The partition: two register clock pins at 67.8 ps at TT (limit 60)
-  on a leaf that also carries the clock pins of `u_accum_ram/u_macro3`,
-  30 um away. `flow/scripts/asu_cts_finish.tcl` hangs each macro's clock
-  pins on the nearest free leaf; they need a leaf of their own. An ECO on
-  the routed partition (run P10, `flow/scripts/asu_partition_clock_eco.tcl`,
-  not in the flow) placed the six buffers but its detailed route went over
-  the whole partition and stopped 42 minutes in with DRT-1231 on an
-  untouched pin (`runs/p10_partition_clock_eco.rst`); the split belongs in
-  the tree stage of the next partition layout.
-- `repair_design` with a 20% slew margin left 65 pins over 320 ps at SS
-  on three nets of `u_score/u_scale` (one NOR2x1_ASAP7_75t_R with 23
-  loads), and listed them as violating without repairing them when run
-  alone on the final database; the cause is not known. The slew swaps
-  before the final report (`flow/scripts/asu_slew_eco.tcl`) mend them.
+- The top's east channel. Every wire between the spine and the hub crosses
+  the 9.636 um channel between the east partitions, since the partitions
+  block M1 to M6 and M7 runs north-south. Run T11 routed with the merge's
+  multipliers split across the channel (115 nets with pins on both
+  sides), but one multiplier stage then missed setup (T12's first
+  placement: -74.4 ps placed, -109.5 ps after the tree). With the whole
+  merge moved into the hub (`flow/scripts/asu_top_merge_hub.tcl`, this
+  commit) timing is met after the tree, but the beat data crosses instead
+  (284 such nets) and global routing does not converge, with the channel's
+  gcells full and about 35 nets left over the partitions
+  (`runs/t12_top_command_pins.rst`). The next layout needs fewer wires
+  through the channel, such as the merge on the spine side, where its
+  output rows cross in place of the beat data.
+- The top's sign-off figures are still S6's on T11: setup -586.6 ps on
+  the command data (mended in the RTL since, `rtl/asu_command_pins.v`),
+  133 slew pins over (no repair at global routing then; on again now),
+  hold -22.6 ps, and the supply pins of the H-tree's cells (joined at the
+  final stage since). The grid of this commit and the trunk guides were
+  measured only on copies of T11 (IR 1.00% on VDD, tap spread 6.1 ps,
+  both estimates).
+- Skew through the hierarchy reads 170.6 ps flat (T11). Most of it lies
+  inside the partitions: their clock gates' clock pins arrive about 125 ps
+  ahead of the registers (P11 tree report, placement parasitics: gates
+  166 to 225 ps, registers 320 to 342 ps), and the flat check counts the gates' enable checks. The
+  partition's gates need copies near their registers, as the top's tree
+  script makes them.
+- The partition's electrical item: the routed net of
+  `u_value/drain_free_cycles.u_drain/place4928` is slower at FF and TT
+  than at SS (349.6 ps at FF), and the final stage's slew swaps judge SS
+  only. It needs a stronger driver or a split load before routing, or
+  swaps judged one corner a session.
+- The partition's one M3 corner-spacing marker (S7 routing and drc), at
+  149.031 119.130 um, which the router's last pass did not report.
 - The partition's timing views for the top are those of the routed
   partition, so the top's floorplan waits for the partition's routing.
   An abstract widened to the whole partition die made the two match from
@@ -201,4 +193,4 @@ e7072a2, beside a sign-off run, which is over the 20 minutes aimed at.
 - In `shift` mode OpenSTA passes no rising edge through a clock gate whose
   test enable is held at 1. The flat timing script now holds the scan
   flops' SE pins at 1 instead of the port and leaves the gates' test
-  enables free; it has not been run on a routed top since.
+  enables free, and ran so on T11.
