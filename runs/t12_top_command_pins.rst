@@ -87,7 +87,12 @@ and comes 34 ps after the partitions' mean.
 
 A third placement kept each multiplier on the side holding most of its
 cells (981 cells of multiplier 3 moved onto the spine). It started its
-placement repair at -533.2 ps and was stopped at -268.9 ps.
+placement repair at -533.2 ps and was stopped at -268.9 ps. A fourth,
+a trial outside the flow, moved the hub's 13,542 merge cells into the
+spine, their x range scaled to the spine's width and y to its height:
+placement repair started at -1,113.1 ps and was stopped at -424.7 ps.
+Moved cells lose the global placer's arrangement, so neither move is a
+substitute for placing the merge where it belongs.
 
 3 Global Routing
 ================
@@ -110,8 +115,11 @@ Elsewhere                  335
 =========================  =======
 
 The channel's gcells run at a capacity of 28 to 31 tracks with one or two
-over, and about 35 nets stay across the partitions, where the horizontal
-layers have no capacity. The channel is full.
+over, and about 35 nets stay across the partitions (9,629 gcells, a
+partition's width being about 280 gcells), where the horizontal layers
+have no capacity. The channel is full. The 25th extra iteration listed
+16,032 gcells (488 in the channel, 12,334 over the partitions), and the
+stage was stopped there.
 
 4 Checks on T11's Final Database
 ================================

@@ -30,7 +30,7 @@ export ADDER_MAP_FILE          =
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 
-ASU_PARTITION_LEF ?= build/asu_partition/views/asu_partition.lef
+export ASU_PARTITION_LEF ?= build/asu_partition/views/asu_partition.lef
 export ADDITIONAL_LEFS = $(ASU_PARTITION_LEF) \
                          $(MACRO_LEF)/fakeregfile_128x64.lef \
                          $(MACRO_LEF)/fakeregfile_64x64.lef

@@ -47,6 +47,33 @@ if {abs($master_width - $partition_width) > 0.001 || abs($master_height - $parti
         the outline was derived for $partition_width x $partition_height"
 }
 
+# The database's abstract of the partition must be the one named for the
+# layout. A database built from the netlist before the routed partition's
+# abstract existed keeps the placed partition's, whose obstructions cover
+# the whole die and close the strips along the partitions' edges next to
+# the east channel: run T12's first databases held it, and global routing
+# did not converge there.
+set lef_file $::env(ASU_PARTITION_LEF)
+set stream [open $lef_file]
+set lef_text [read $stream]
+close $stream
+set obs_start [string first "\n  OBS" $lef_text]
+if {$obs_start < 0 || ![regexp {LAYER M1 ;\s+RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)} \
+        [string range $lef_text $obs_start end] -> lef_x1 lef_y1 lef_x2 lef_y2]} {
+    error "top floorplan: no M1 obstruction of asu_partition in $lef_file"
+}
+set db_box ""
+foreach box [$partition_master getObstructions] {
+    if {[[$box getTechLayer] getName] eq "M1"} {
+        set db_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set lef_box [lmap value [list $lef_x1 $lef_y1 $lef_x2 $lef_y2] {expr {round($value * $dbu)}}]
+if {$db_box ne $lef_box} {
+    error "top floorplan: the database's asu_partition obstructs M1 over {$db_box} dbu, $lef_file over\
+        {$lef_box}; the database was built from another abstract"
+}
+
 proc dbu_of {value} {
     upvar dbu dbu
     return [expr {round($value * $dbu)}]
