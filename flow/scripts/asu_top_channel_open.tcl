@@ -47,6 +47,3 @@ if {$rows == 0} {
     error "asu_top_channel_open: the east channel has no rows"
 }
 puts "asu_top_channel_open: east channel blockage made soft, $rows rows across it"
-
-# Merge cells on the spine go to the hub
-source [file join [file dirname [info script]] asu_top_merge_hub.tcl]
