@@ -97,14 +97,12 @@ substitute for placing the merge where it belongs.
 3 Global Routing
 ================
 
-The second placement does not route globally. The merge on the hub side
-puts the 256 bits of beat data from the partial buffers through the east
-channel, and the nets with pins on both sides of the east partitions grew
-from 115 (T11) to 284, counted on the tree-stage databases. With T11's
-layer adjustments the congestion reports held at the report's cap of
-10,000 gcells through the 20th extra iteration, and with M2 at 10% and M4
-and M6 at 0% (a trial, not committed) the same. The report of the 20th
-iteration of the latter:
+None of the databases above routed globally. With T11's layer adjustments
+the congestion reports of the second placement held at the report's cap
+of 10,000 gcells through the 20th extra iteration, and with M2 at 10% and
+M4 and M6 at 0% (a trial, not committed) the same; the first placement,
+with T11's adjustments, went from 6,115 gcells at the 15th to 8,212 at
+the 20th. The report of the 20th iteration of the second placement:
 
 =========================  =======
 Gcells over                Count
@@ -114,12 +112,48 @@ Over the east partitions   9,629
 Elsewhere                  335
 =========================  =======
 
-The channel's gcells run at a capacity of 28 to 31 tracks with one or two
-over, and about 35 nets stay across the partitions (9,629 gcells, a
-partition's width being about 280 gcells), where the horizontal layers
-have no capacity. The channel is full. The 25th extra iteration listed
-16,032 gcells (488 in the channel, 12,334 over the partitions), and the
-stage was stopped there.
+The stage reported 5.5% fewer routing resources on every layer than T11's
+(M3 2,281,623 against 2,415,191), and the same on T11's own tree database
+with the new grid built on it, so the grid was not the cause. The
+partition's abstract in the databases was: synthesis had built them from
+the placed partition's abstract, whose obstructions cover the whole
+partition die, and the floorplan keeps the abstract of the database it
+starts from. T11's database held the routed abstract, which leaves strips
+along the partitions' edges, among them about 2 um on each side of the
+east channel:
+
+========================  ==========================================
+Database                  M1 to M6 obstruction of ``asu_partition``
+========================  ==========================================
+T11                       2.155 0.175 158.058 171.311
+T12, first databases      0 0 158.058 173.340
+T12, rebuilt              2.119 0.175 158.058 171.311 (P11)
+========================  ==========================================
+
+The floorplan now stops when the database's abstract differs from the one
+named for the layout (``flow/scripts/asu_top_floorplan.tcl``), which it
+did on a first database and not on a rebuilt one.
+
+Rebuilt from synthesis with P11's routed abstract and the merge moved into
+the hub (run T12s): placement repair ended at +0.7 ps (-1.9 ps after
+legalization), and the tree stage at:
+
+::
+
+    slow    setup WNS      1.8  TNS        0.0  hold WNS      8.9  TNS        0.0
+    fast    setup WNS    148.1  TNS        0.0  hold WNS     13.4  TNS        0.0
+    spread                       0.2       0.1  (limit 15.0)
+    Insertion delay, slow: 555.1 ps (limit 590)
+    Skew, slow, spine registers and partition mean: 71.5 ps (limit 100)
+    Worst slow-corner slew: register clock pins 83.9 ps, other tree pins 216.5 ps
+
+Global routing then had T11's resources (M3 2,413,991), but the reports of
+the 5th, 10th and 15th extra iterations held at 10,000 gcells, 9,954 of
+them over the east partitions (about 36 nets, a partition's width being
+about 280 gcells). With the merge in the hub the beat data from the
+partial buffers crosses the east channel, and the nets with pins on both
+sides of the east partitions grew from 115 (T11) to 284, counted on the
+tree-stage databases. The move was taken out of the flow again.
 
 4 Checks on T11's Final Database
 ================================
@@ -155,14 +189,16 @@ old guides). The tree stage of T12 routed the trunk as 182.8 um of M7.
 5 State
 =======
 
-T12 has no routed layout and no sign-off run. The top's sign-off figures
-in the README remain S6's on T11. The flow of this commit carries the
-second placement, which does not route. The east channel's capacity
-limits where the merge can go: split inside a multiplier it misses
-timing, and whole in the hub it overflows the channel. The next layout
-needs fewer wires through the channel, such as the merge on the spine
-side, where its output rows (about 130 wires) cross in place of the beat
-data, or a narrower interface between the partial buffers and the merge.
+The flow of this commit places the top without the merge move, from P11's
+routed abstract (run T12n). Its results are in section 6 where they were
+reached before this record was committed. The east channel limits where
+the merge can go: split inside a multiplier it missed setup by up to
+109.5 ps after the tree in the first placement, and whole in the hub it
+overflows the channel. The next layout needs the merge's multipliers kept
+whole on the spine side, where their products and the merge's rows cross
+in place of the beat data, or a narrower interface between the partial
+buffers and the merge.
 
 Not checked: flat timing, scan, cell mix and sign-off of a T12 layout;
-the IR drop and tap spread figures above come from trial copies of T11.
+the IR drop and tap spread figures of section 4 come from trial copies
+of T11.

@@ -19,11 +19,13 @@ T11, whose whole sign-off run S6 fails on setup (-586.6 ps at SS), slew,
 hold and the supply pins. Run T12 mends T11's causes one by one (command
 registers at the pins, a grid that feeds the partitions' centre lines, a
 straight H-tree trunk, the clock split ahead of hold repair, repair at
-global routing) and meets timing after the tree (+3.5 ps setup, +10.5 ps
-hold, placement parasitics), but its placement puts the whole merge in
-the hub and does not route globally: the east channel between the east
-partitions is full (`runs/t12_top_command_pins.rst`). The flow of this
-commit carries that placement, so `make top-final` does not end. Flat
+global routing) but has not routed: with the merge moved into the hub it
+met timing after the tree (+1.8 ps setup, +8.9 ps hold, placement
+parasitics) and overflowed the east channel between the east partitions,
+and its first databases also carried the placed partition's abstract,
+which closes the strips beside that channel (now checked at the
+floorplan). The flow of this commit places the top without the merge
+move (`runs/t12_top_command_pins.rst`). Flat
 timing of the whole design (T11 with P9) gives -661.1 ps of setup and
 -22.6 ps of hold. The open items are listed in `signoff/pending` and
 below.
@@ -141,9 +143,9 @@ each to its end, and fails if any failed. It has not yet run whole.
 lock,design,bench` and `--only mutants` at both levels) beside `make
 ci-flow` (the partition through placement, `flow/check_floorplan.tcl` on
 the placed partition, and `signoff --early` on the placed partition and the
-synthesized top). It passed ("ci: 2 passed, 0 failed") in about 30
-minutes in a clean clone with an empty HOME on this machine on commit
-e7072a2, beside a sign-off run, which is over the 20 minutes aimed at.
+synthesized top). It passed ("ci: 2 passed, 0 failed") in 28 minutes in
+a clean clone with an empty HOME on this machine on commit 4f9ef89,
+beside flow runs, which is over the 20 minutes aimed at.
 
 ## Open items
 
@@ -151,15 +153,13 @@ e7072a2, beside a sign-off run, which is over the 20 minutes aimed at.
   the 9.636 um channel between the east partitions, since the partitions
   block M1 to M6 and M7 runs north-south. Run T11 routed with the merge's
   multipliers split across the channel (115 nets with pins on both
-  sides), but one multiplier stage then missed setup (T12's first
-  placement: -74.4 ps placed, -109.5 ps after the tree). With the whole
-  merge moved into the hub (`flow/scripts/asu_top_merge_hub.tcl`, this
-  commit) timing is met after the tree, but the beat data crosses instead
-  (284 such nets) and global routing does not converge, with the channel's
-  gcells full and about 35 nets left over the partitions
-  (`runs/t12_top_command_pins.rst`). The next layout needs fewer wires
-  through the channel, such as the merge on the spine side, where its
-  output rows cross in place of the beat data.
+  sides), but in T12's first placement one multiplier stage then missed
+  setup (-74.4 ps placed, -109.5 ps after the tree). With the whole merge
+  moved into the hub timing was met after the tree, but the beat data
+  crossed instead (284 such nets) and about 36 nets stayed over the
+  partitions in global routing (`runs/t12_top_command_pins.rst`). The next
+  layout needs the multipliers kept whole on the spine side, or a
+  narrower interface between the partial buffers and the merge.
 - The top's sign-off figures are still S6's on T11: setup -586.6 ps on
   the command data (mended in the RTL since, `rtl/asu_command_pins.v`),
   133 slew pins over (no repair at global routing then; on again now),
