@@ -190,8 +190,7 @@ old guides). The tree stage of T12 routed the trunk as 182.8 um of M7.
 =======
 
 The flow of this commit places the top without the merge move, from P11's
-routed abstract (run T12n). Its results are in section 6 where they were
-reached before this record was committed. The east channel limits where
+routed abstract (run T12n), whose results are in section 6. The east channel limits where
 the merge can go: split inside a multiplier it missed setup by up to
 109.5 ps after the tree in the first placement, and whole in the hub it
 overflows the channel. The next layout needs the merge's multipliers kept
@@ -202,3 +201,29 @@ buffers and the merge.
 Not checked: flat timing, scan, cell mix and sign-off of a T12 layout;
 the IR drop and tap spread figures of section 4 come from trial copies
 of T11.
+
+6 Run T12n
+==========
+
+T12n runs the flow of this commit from global placement on P11's routed
+abstract (synthesis and floorplan of the rebuilt database), 8 threads,
+12 for detailed routing.
+
+=========================  =========================================
+Stage                      Result
+=========================  =========================================
+Placement                  placement repair ended at -0.1 ps, -4.1 ps
+                           after legalization; multiplier 3 again on
+                           both sides (x 173.0 to 390.1 um)
+Clock tree                 setup -22.0 ps (TNS -41.6 ps), hold +11.1 ps
+                           at SS; insertion 527.5 ps, skew 64.1 ps, tap
+                           spread 1.6 ps (placement parasitics); 5,912
+                           hold buffers; 6 far sinks split in 2 groups;
+                           trunk M7 182.8 um
+Global routing             converged at the 16th extra iteration (274
+                           gcells over at the 15th), 0 overflow,
+                           676,694 um; repair: 332 buffers in 180 nets
+                           for slew and capacitance (201 s), setup on 92
+                           endpoints and 251 hold buffers (214 s);
+                           setup -7.9 ps after it; 979 s
+=========================  =========================================
