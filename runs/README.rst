@@ -259,15 +259,25 @@ flow of each run are given in its record.
      - 1 (M3 corner spacing)
      - 85,621
      - ``p11_partition_macro_leaf.rst``
-   * - T12
+   * - T12s
      - top
      - tree; global routing did not converge
-     - +3.5 (tree, estimate)
+     - +1.8 (tree, estimate)
      - 0
-     - +10.5 (tree, estimate)
+     - +8.9 (tree, estimate)
      - not converged
      - not run
      - not counted
+     - ``t12_top_command_pins.rst``
+   * - T12n
+     - top
+     - routed, sign-off S8
+     - -60.5
+     - -2,761
+     - -5.7 (SS)
+     - 0
+     - 0
+     - 54,267
      - ``t12_top_command_pins.rst``
 
 P1 ran on the RTL of the working tree just before commit e739080. The

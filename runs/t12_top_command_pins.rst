@@ -205,9 +205,9 @@ of T11.
 6 Run T12n
 ==========
 
-T12n runs the flow of this commit from global placement on P11's routed
-abstract (synthesis and floorplan of the rebuilt database), 8 threads,
-12 for detailed routing.
+T12n runs the flow of commit af0ff92 from global placement on P11's
+routed abstract (synthesis and floorplan of the rebuilt database), 8
+threads, 12 for detailed routing, to GDS.
 
 =========================  =========================================
 Stage                      Result
@@ -227,3 +227,64 @@ Global routing             converged at the 16th extra iteration (274
                            endpoints and 251 hold buffers (214 s);
                            setup -7.9 ps after it; 979 s
 =========================  =========================================
+Detailed routing          3,210 s, 15.5 GB, 12 threads; violations
+                           14,679, 1,469, 907, 19, 3, 3, 0
+Final                      supply pins joined (353,148); slew swaps: 1,400
+                           pins over at SS (worst 509.7 ps) to 15 (worst
+                           500.1 ps), 103 drivers to SLVT
+=========================  =========================================
+
+7 Sign-Off S8 and Flat Timing
+=============================
+
+``signoff run signoff/asu_top.toml --only`` every check but drc,
+mutants, coverage and bench (``--out build/signoff/s8_top -j 6``), with
+drc in a run of its own (``--out build/signoff/s8_top_drc``). Mutants,
+coverage and bench passed on this tree's RTL in ``--only
+mutants,coverage,bench``. The lines below are the tool's:
+
+::
+
+    FAIL  grid         7 of 8 items passed
+            fail pending/*: nothing fails under the pending row asu_top:grid: remove the row
+    OPEN  electrical   7 of 13 items passed
+            fail slew/func/SS: 8 pins over; worst u_spine/_2663_/A 0.4344 ns (at most 0.32), u_spine/u_merge/products[3].u_mul/_4754_/A2 0.416 ns
+            fail slew/func/FF: 7 pins over; worst u_spine/u_merge/products[3].u_mul/_4754_/A2 0.3936 ns
+    OPEN  slack        23 of 30 items passed
+            fail setup/func/SS: -0.060524 ns (at least 0), pkt_data[53] to u_spine/u_packet_parser/pkt_data_q[53]$_DFF_P_/D; 141 of 17155 endpoints miss, by 2.761 ns in all
+            fail hold/func/SS: -0.005691 ns (at least 0), u_spine/u_slot_table/request_id[4]$_DFFE_PP_/QN to u_spine/u_result_output/res_id[4]$_DFF_P_/D; 5 of 17155 endpoints miss
+
+The supply pins of the H-tree's cells are on their nets now, and ``grid``
+failed only on its stale pending row, which is removed. Setup at TT and
+FF is +103.0 and +153.9 ps; hold misses by 2.3 ps at TT and 2.7 ps at FF.
+
+``make flat-timing`` on T12n with P11 (``FLAT_WORK=build/flat_t12``):
+
+====================================  ===============  ===============
+Item                                  SS               FF
+====================================  ===============  ===============
+Whole design, setup / hold            -70.1 / -5.7 ps  +143.3 / -2.7 ps
+Spine to partition                    +413.5 / +117.4  not listed
+Partition to spine                    +421.1 / +54.4   not listed
+``pt`` paths                          +670.7 / +54.7   not listed
+Inside the spine                      -54.1 / -5.7     not listed
+Top inputs, setup                     -70.1            not listed
+Insertion delay                       495.5 ps         326.3 ps
+Skew, setup / hold                    171.6 / 156.4    115.7 / 101.0
+Tap spread                            8.3 ps           6.5 ps
+====================================  ===============  ===============
+
+Shift mode misses hold by 5.7 ps at SS and 2.7 ps at FF, on the same
+paths. Against T11 the command-data paths are met (spine to partition
++413.5 ps, was -661.1 ps) and the taps are within the limit (8.3 ps, was
+29.3 ps). The setup misses left are the packet inputs into the parser,
+whose budget is the SDC's 450 ps, and a merge multiplier stage split by
+the east partitions (-54.1 ps). Skew stays over 100 ps: the arrival
+spread over all register and macro clock pins is 75.3 ps at SS, and the
+rest is the partitions' clock gates, which the check counts and which
+arrive about 125 ps ahead of their registers.
+
+The top's own checks on the T12n final: cell mix passes (top SLVT 12.9%,
+hold buffers 8.1% of cell area; design 16.8% and 5.6%), the floorplan
+check passes, and the scan shift simulation passes through its 40 chains of 52,001
+flops.
