@@ -241,7 +241,10 @@ Final                      supply pins joined (353,148); slew swaps: 1,400
 mutants, coverage and bench (``--out build/signoff/s8_top -j 6``), with
 drc in a run of its own (``--out build/signoff/s8_top_drc``). Mutants,
 coverage and bench passed on this tree's RTL in ``--only
-mutants,coverage,bench``. The lines below are the tool's:
+mutants,coverage,bench``. The kernel's memory guard stopped the first run
+after its ``corners`` check (11.4 GB, beside flat timing, CI and drc), and
+the checks that it had not reached ran again in ``--out
+build/signoff/s8b_top -j 4``. The lines below are the tool's:
 
 ::
 
@@ -254,8 +257,29 @@ mutants,coverage,bench``. The lines below are the tool's:
             fail setup/func/SS: -0.060524 ns (at least 0), pkt_data[53] to u_spine/u_packet_parser/pkt_data_q[53]$_DFF_P_/D; 141 of 17155 endpoints miss, by 2.761 ns in all
             fail hold/func/SS: -0.005691 ns (at least 0), u_spine/u_slot_table/request_id[4]$_DFFE_PP_/QN to u_spine/u_result_output/res_id[4]$_DFF_P_/D; 5 of 17155 endpoints miss
 
-The supply pins of the H-tree's cells are on their nets now, and ``grid``
-failed only on its stale pending row, which is removed. Setup at TT and
+The second part (``s8b_top``):
+
+::
+
+    FAIL  clocks       8 of 10 items passed
+            fail slew/func/TT: 85.759 ps (at most 60), u_spine/partition_rd_data[23]$_DFF_P_/CLK; 1 of 7825 pins over
+    FAIL  ir           2 of 3 items passed
+            fail pending/*: nothing fails under the pending row asu_top:ir: remove the row
+            note: static, with ideal supplies: VDD over its 26 pin shapes on M9; VSS over its 26 pin shapes on M9
+    ERROR goals        0 of 1 items passed
+            error bench_block_cycles: this run measured no figure bench_block_cycles
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for asu_top: run once with --record, and commit it
+
+``macros``, ``lvs``, ``routing``, ``exceptions``, ``constrained``, ``sdc``,
+``gatesim`` (22 of 22), ``rtl`` and ``power`` (322.5 mW) pass. The static
+drop is 1.22% (8.51 mV) against the top's 2%, with the grid that feeds
+the partitions' centre lines (T11: 4.43%). ``grid`` and ``ir`` failed only
+on their stale pending rows, which are removed. ``goals`` needs the
+bench's figures, which this split run did not measure, and ``record``
+needs a whole run with ``--record``; neither was decided. One register
+clock pin stays over the clock-pin slew limit; the tree stage had read
+87.8 ps at SS there with placement parasitics. Setup at TT and
 FF is +103.0 and +153.9 ps; hold misses by 2.3 ps at TT and 2.7 ps at FF.
 
 ``make flat-timing`` on T12n with P11 (``FLAT_WORK=build/flat_t12``):

@@ -18,9 +18,10 @@ slew that held S5 open is met now. The top is routed to GDS in
 run T12n (0 global-route overflow, 0 router violations) with the command
 registers at each partition's pins, a grid that feeds the partitions'
 centre lines, a straight H-tree trunk and repair at global routing. Its
-sign-off run S8 (every check but drc in one run, drc in its own) misses
+sign-off run S8 (every check but drc in two runs, drc in its own) misses
 setup by 60.5 ps at SS on packet inputs and a merge multiplier stage,
-hold by 5.7 ps, and the slew limit on 8 pins (`runs/t12_top_command_pins.rst`).
+hold by 5.7 ps, the slew limit on 8 pins and the clock-pin slew limit on
+one pin; its static IR drop is 1.22% against 2% (`runs/t12_top_command_pins.rst`).
 Flat timing of the whole design gives -70.1 ps of setup and -5.7 ps of
 hold at SS; every path across the partition boundary passes, and the
 tap spread is 8.3 ps. The open items are listed in `signoff/pending` and
@@ -63,7 +64,8 @@ against P11's views with the flow of commit af0ff92 (synthesis and
 floorplan of commit 8d353b1's tree rebuilt with P11's abstract), and from
 the project's flat timing, scan, cell-mix and floorplan checks on that
 layout with P11's final partition. S8 ran every check but drc, mutants,
-coverage and bench in one run and drc in a run of its own; mutants,
+coverage and bench in two runs (the kernel's memory guard stopped the
+first after its `corners` check) and drc in a run of its own; mutants,
 coverage and bench passed at the top on this tree's RTL. Figures with
 placement parasitics are marked.
 
@@ -85,11 +87,11 @@ placement parasitics are marked.
 | Insertion delay | <= 590 ps | flat 495.5 ps at SS, 326.3 ps at FF | `make flat-timing` on T12n | met |
 | Skew through the hierarchy | <= 100 ps | flat 171.6 ps setup, 156.4 ps hold at SS; 115.7 / 101.0 ps at FF; arrival spread over every register and macro clock pin 75.3 ps at SS | `make flat-timing` on T12n | missed |
 | H-tree tap arrival spread | <= 15 ps | flat 8.3 ps at SS, 6.5 ps at FF (T11: 29.3 ps, trunk routed as a chain) | `make flat-timing` on T12n | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition passes (S7 `clocks`; 67.8 ps at 2 pins in S5 before the macro leaves); top: S8 `clocks` | S7, S8 | see S8 |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition passes (S7 `clocks`; 67.8 ps at 2 pins in S5 before the macro leaves); top 85.8 ps at 1 of 7,825 register clock pins, `u_spine/partition_rd_data[23]` (S8) | S7, S8 | top missed |
 | Slew, capacitance, fanout | Liberty and SDC | partition 30 pins over 320 ps at FF and 6 at TT, worst 349.6 ps, the loads of one buffer (S7); top 8 pins over at SS and TT, 7 at FF, worst 434.4 ps (S8) | S7, S8 | missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.71% (S7); top 4.43% on VDD and 4.68% on VSS at the north partitions on the T11 final stage run again with the supply pins joined (`signoff --only grid,ir,lvs`); with the grid of this commit rebuilt on a copy of that database, 1.00% VDD (estimate with OpenROAD's static analysis, not a sign-off run) | S7, S6, T12 record | top missed on T11 |
-| DRC, LVS, routing | clean | partition: one M3 corner-spacing marker in both the router's check and the DRC deck (S7; deck on 58 of 288 windows, stock-block rules not judged), LVS by tracing passes (no ASAP7 deck); top: LVS and routing pass, 0 router violations, DRC had not ended (S6) | S7, S6 | partition missed, top DRC open |
-| Top sign-off | every check | S8: slack and electrical open under their rows; grid failed only on its stale row; see `signoff/pending` | S8 | open |
+| Static IR drop | <= 1% partition, 2% top | partition 0.71% (S7); top 1.22% (8.51 mV), fed over 26 M9 pin shapes on each rail (S8; T11 4.43%) | S7, S8 | met |
+| DRC, LVS, routing | clean | partition: one M3 corner-spacing marker in both the router's check and the DRC deck (S7; deck on 58 of 288 windows, stock-block rules not judged), LVS by tracing passes (no ASAP7 deck); top: LVS and routing pass, 0 router violations (S8), DRC in a run of its own had not ended at this commit | S7, S8 | partition missed, top DRC open |
+| Top sign-off | every check | S8: slack, electrical and clocks open under their rows; levels open on the partition; grid and ir failed only on their stale rows (removed); goals and record not decided by the split run; drc had not ended; see `signoff/pending` | S8 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | 96.7% / 90.0% at the partition (S7); top passes with the command-pin module (`--only mutants,coverage,bench`, this tree) | S7 | met |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 99.8% after the listed exclusions (S7); top passes (this tree) | S7 | met |
@@ -157,8 +159,10 @@ beside flow runs, which is over the 20 minutes aimed at.
 - The top's remaining timing: setup misses by 60.5 ps at SS on 141
   endpoints, worst on the packet inputs into the parser (SDC input delay
   450 ps) and on the merge multiplier stage above, hold misses by 5.7 ps from the slot table's request ids to
-  the result output, and 8 pins stay over the slew limit after the final
-  stage's swaps (S8).
+  the result output, 8 pins stay over the slew limit after the final
+  stage's swaps, and one register clock pin
+  (`u_spine/partition_rd_data[23]`) reads 85.8 ps at TT against 60 ps
+  (S8).
 - The first T12 databases carried the placed partition's abstract, which
   covers the whole partition die and closes the strips beside the east
   channel; global routing then did not converge. The top floorplan now
