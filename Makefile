@@ -14,6 +14,7 @@ help:
 	@echo "make signoff-function  signoff --only lock,design,bench at both levels"
 	@echo "make partition-place   partition flow through placement (flow/flow.mk)"
 	@echo "make top-place         top flow through placement"
+	@echo "make handoff           both levels' views for chip integration in build/handoff"
 	@echo "make ci                what .ci/run runs"
 
 build:
@@ -57,38 +58,73 @@ signoff-early: partition-place top-synth
 	signoff run signoff/asu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v -D partition_views=$(PARTITION_PLACE_VIEW_DIR)
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks. Every target runs, and the list of those that failed ends it.
-SIGNOFF_TARGETS = signoff-partition signoff-top check-scan check-xcheck check-flat check-cells check-final-floorplan
+# checks and the hand-off views. The targets run side by side as far as
+# their prerequisites allow, each to its end: the partition's sign-off
+# beside the top's flow, the top's synthesis beside the partition's
+# routing. Each target writes its start, end and status to SIGNOFF_STEPS,
+# and the table of them ends the run with the targets that failed or never
+# ran. Stage times of the flows are in their ORFS logs.
+SIGNOFF_TARGETS = signoff-partition signoff-top check-scan check-xcheck check-flat check-cells check-final-floorplan \
+                  handoff
+SIGNOFF_JOBS  ?= 4
+SIGNOFF_STEPS  = build/signoff-steps
 
-.PHONY: signoff signoff-partition signoff-top $(filter check-%,$(SIGNOFF_TARGETS))
+# $(1) target, $(2) commands joined by &&
+define signoff_step
+	@mkdir -p $(SIGNOFF_STEPS)
+	@date +%s > $(SIGNOFF_STEPS)/$(1).start
+	@rm -f $(SIGNOFF_STEPS)/$(1).status
+	$(2); status=$$?; date +%s > $(SIGNOFF_STEPS)/$(1).end; \
+	if [ $$status -eq 0 ]; then echo pass; else echo fail; fi > $(SIGNOFF_STEPS)/$(1).status; exit $$status
+endef
+
+.PHONY: signoff signoff-partition signoff-top signoff-table $(filter check-%,$(SIGNOFF_TARGETS))
 signoff: | build
-	failed=""; \
+	rm -rf $(SIGNOFF_STEPS)
+	mkdir -p $(SIGNOFF_STEPS)
+	date +%s > $(SIGNOFF_STEPS)/signoff.start
+	-$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(SIGNOFF_TARGETS)
+	date +%s > $(SIGNOFF_STEPS)/signoff.end
+	$(MAKE) --no-print-directory signoff-table
+
+signoff-table:
+	@failed=""; \
 	for target in $(SIGNOFF_TARGETS); do \
-	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	    status=$$(cat $(SIGNOFF_STEPS)/$$target.status 2>/dev/null || echo "not run"); \
+	    if [ -f $(SIGNOFF_STEPS)/$$target.end ]; then \
+	        minutes=$$(( ($$(cat $(SIGNOFF_STEPS)/$$target.end) - $$(cat $(SIGNOFF_STEPS)/$$target.start)) / 60 )); \
+	    else \
+	        minutes=-; \
+	    fi; \
+	    printf 'make signoff: %-22s %-8s %4s min\n' $$target "$$status" "$$minutes"; \
+	    [ "$$status" = pass ] || failed="$$failed $$target"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -f $(SIGNOFF_STEPS)/signoff.end ]; then \
+	    echo "make signoff: $$(( ($$(cat $(SIGNOFF_STEPS)/signoff.end) - $$(cat $(SIGNOFF_STEPS)/signoff.start)) / 60 )) min in all"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed or not run:$$failed"; exit 1; fi; \
 	echo "make signoff: every target passed"
 
 signoff-partition: partition-final
-	signoff run signoff/asu_partition.toml
+	$(call signoff_step,$@,signoff run signoff/asu_partition.toml -j 4)
 
 signoff-top: top-final partition-views
-	signoff run signoff/asu_top.toml
+	$(call signoff_step,$@,signoff run signoff/asu_top.toml -j 8)
 
 # Own checks of the final layouts
 check-scan: partition-final top-final
-	tests/scan/run_scan.sh partition $(PARTITION_RESULTS)/6_final.odb
-	tests/scan/run_scan.sh top $(TOP_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.odb
+	$(call signoff_step,$@,tests/scan/run_scan.sh partition $(PARTITION_RESULTS)/6_final.odb && \
+	tests/scan/run_scan.sh top $(TOP_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.odb)
 
 check-xcheck: | build
-	tests/xcheck/run_xcheck.sh
+	$(call signoff_step,$@,tests/xcheck/run_xcheck.sh)
 
 check-final-floorplan: partition-final top-final
-	ASU_LEVEL=partition ASU_STAGE=final ASU_ODB=$(PARTITION_RESULTS)/6_final.odb \
+	$(call signoff_step,$@,ASU_LEVEL=partition ASU_STAGE=final ASU_ODB=$(PARTITION_RESULTS)/6_final.odb \
 	ASU_CONFIG=flow/asu_partition/config.mk \
-	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl && \
 	ASU_LEVEL=top ASU_STAGE=final ASU_ODB=$(TOP_RESULTS)/6_final.odb ASU_CONFIG=flow/asu_top/config.mk \
-	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl)
 
 # Flat timing of both levels, one sta session for each mode and corner, so
 # that every corner is timed with its own parasitics
@@ -122,12 +158,12 @@ $(FLAT_SESSIONS): flat-%:
 	test $$status -eq 0 && grep -q '^FLAT TIMING PASS' $(FLAT_WORK)/$*.log
 
 check-flat: partition-final top-final
-	$(MAKE) --no-print-directory -k -j2 flat-timing
+	$(call signoff_step,$@,$(MAKE) --no-print-directory -k -j2 flat-timing)
 
 # SLVT share and hold-buffer area at each level and for the design
 check-cells: partition-final top-final
-	ASU_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb ASU_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
-	openroad -exit -no_init -threads 1 flow/checks/asu_cell_mix.tcl
+	$(call signoff_step,$@,ASU_PARTITION_ODB=$(PARTITION_RESULTS)/6_final.odb ASU_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+	openroad -exit -no_init -threads 1 flow/checks/asu_cell_mix.tcl)
 
 signoff-mutants: | build
 	signoff run signoff/asu_top.toml --only mutants -j 4 --out build/signoff/mutants-top

@@ -49,8 +49,7 @@ partition-cts:
 partition-route:
 	$(PARTITION_FLOW) route
 
-partition-final:
-	$(PARTITION_FLOW) finish
+partition-final: $(PARTITION_RESULTS)/6_final.odb
 
 partition-check: partition-place
 	ASU_LEVEL=partition ASU_ODB=$(PARTITION_RESULTS)/3_place.odb \
@@ -89,7 +88,10 @@ flow-force:
 $(PARTITION_RESULTS)/3_place.odb: flow-force
 	$(PARTITION_FLOW) place
 
-$(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds &: flow-force
+# The final stage waits for placement, so that a parallel make never runs
+# two ORFS sessions in one work folder, and the top's synthesis can start
+# from the placed partition's views while the partition routes.
+$(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds &: $(PARTITION_RESULTS)/3_place.odb flow-force
 	$(PARTITION_FLOW) finish
 
 # $(1) source stage, $(2) view folder
@@ -154,7 +156,9 @@ TOP_PLACE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR) AS
 TOP_LAYOUT_FLOW = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR) \
                   ASU_PARTITION_LEF=$(PARTITION_LEF)
 
-top-synth: $(PARTITION_PLACE_VIEWS)
+top-synth: $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/1_synth.odb: $(PARTITION_PLACE_VIEWS) flow-force
 	$(TOP_SYNTH_FLOW) synth
 
 top-floorplan: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
@@ -163,7 +167,7 @@ top-floorplan: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 top-place: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 	$(TOP_PLACE_FLOW) place
 
-$(TOP_RESULTS)/3_place.odb: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS) flow-force
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS) flow-force
 	$(TOP_PLACE_FLOW) place
 
 # ORFS would redo the top's synthesis for other views, so the later stages
@@ -217,3 +221,80 @@ partition-picture: partition-place
 	openroad -exit -no_init flow/scripts/asu_write_def.tcl
 	klayout -zz -rd layout=build/pictures/partition_place.def -rd png=runs/partition_place.png \
 	    -rd lefs="$(PICTURE_LEFS)" -r flow/scripts/asu_layout_picture.py
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+# Both levels' views for chip integration, one folder a level. The top's
+# timing views and abstract are written as the partition's are, one corner
+# a session, from its final database with the routed partition's views.
+HANDOFF            = build/handoff
+HANDOFF_LOGS       = $(HANDOFF)/logs
+HANDOFF_PARTITION  = $(HANDOFF)/asu_partition
+HANDOFF_TOP        = $(HANDOFF)/asu_top
+HANDOFF_MACRO_LIBS = $(foreach size,128x64 64x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_$(size).lib)
+HANDOFF_SDCS       = $(foreach level,asu_partition asu_top,$(foreach mode,func shift,handoff-sdc-$(level)-$(mode)))
+
+.PHONY: handoff handoff-collect handoff-files top-views handoff-sdc handoff-pins pin-tables $(HANDOFF_SDCS)
+
+handoff: partition-final partition-views top-final
+	$(call signoff_step,$@,$(MAKE) --no-print-directory -j2 handoff-collect)
+
+handoff-collect: handoff-files top-views handoff-sdc handoff-pins
+
+top-views handoff-sdc handoff-pins $(HANDOFF_SDCS): handoff-files
+
+handoff-files:
+	mkdir -p $(HANDOFF_PARTITION) $(HANDOFF_TOP) $(HANDOFF_LOGS)
+	cp $(PARTITION_RESULTS)/6_final.gds  $(HANDOFF_PARTITION)/asu_partition.gds
+	cp $(PARTITION_RESULTS)/6_final.v    $(HANDOFF_PARTITION)/asu_partition.v
+	cp $(PARTITION_RESULTS)/6_final.spef $(HANDOFF_PARTITION)/asu_partition.spef
+	cp $(PARTITION_VIEW_DIR)/asu_partition.lef $(foreach corner,slow typical fast,$(PARTITION_VIEW_DIR)/asu_partition_$(corner).lib) \
+	    $(HANDOFF_PARTITION)/
+	cp $(TOP_RESULTS)/6_final.gds  $(HANDOFF_TOP)/asu_top.gds
+	cp $(TOP_RESULTS)/6_final.v    $(HANDOFF_TOP)/asu_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/asu_top.spef
+	cp flow/scripts/asu_top_htree.tcl $(HANDOFF_TOP)/
+
+# The typical corner's Liberty list is given here, since the top's flow
+# times only the slow and fast corners.
+top-views:
+	for corner in slow typical fast; do \
+	    $(TOP_LAYOUT_FLOW) run RUN_SCRIPT=flow/scripts/asu_handoff_views.tcl LOG_DIR=$(HANDOFF_LOGS) \
+	        RUN_LOG_NAME_STEM=views_top_$$corner CORNERS=$$corner ASU_VIEW_DIR=$(HANDOFF_TOP) \
+	        TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(VIEWS)/asu_partition_typical.lib $$(REGFILE_LIBS)' || exit 1; \
+	done
+	ASU_LEF=$(HANDOFF_TOP)/asu_top.lef ASU_FLOORPLAN=flow/scripts/asu_top_floorplan.tcl \
+	tclsh flow/checks/asu_lef_outline.tcl
+
+# Standalone SDCs, written at SS, each read back alone in a fresh session
+# on the delivered netlist, which must give the project SDC's slack
+HANDOFF_LIBERTY_asu_partition = $(call FLAT_LIBERTY,slow) $(HANDOFF_MACRO_LIBS)
+HANDOFF_LIBERTY_asu_top       = $(call FLAT_LIBERTY,slow) $(HANDOFF_PARTITION)/asu_partition_slow.lib $(HANDOFF_MACRO_LIBS)
+
+# $(1) design, $(2) mode, $(3) step
+handoff_sdc_session = ASU_SDC_STEP=$(3) ASU_DESIGN=$(1) ASU_MODE=$(2) ASU_CORNER_NAME=SS \
+	ASU_LIBERTY="$(HANDOFF_LIBERTY_$(1))" ASU_SDC=constraints/$(1).sdc \
+	ASU_NETLIST=$(HANDOFF)/$(1)/$(1).v ASU_SPEF=$(HANDOFF)/$(1)/$(1).spef \
+	ASU_STANDALONE_SDC=$(HANDOFF)/$(1)/$(1)_$(2).sdc ASU_SLACK_RECORD=$(HANDOFF_LOGS)/$(1)_$(2).slack \
+	sta -no_init -exit -threads 1 flow/scripts/asu_handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log 2>&1; \
+	status=$$?; grep -E '^(PASS|MISS|INFO|SDC)' $(HANDOFF_LOGS)/sdc_$(1)_$(2)_$(3).log; test $$status -eq 0
+
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_SDCS): handoff-sdc-%:
+	@$(call handoff_sdc_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),write)
+	@$(call handoff_sdc_session,$(word 1,$(subst -, ,$*)),$(word 2,$(subst -, ,$*)),check)
+
+# Pin tables with their side check, in the hand-off and, by pin-tables,
+# in doc/pins
+# $(1) level, $(2) database, $(3) table
+pin_table = ASU_LEVEL=$(1) ASU_ODB=$(2) ASU_PIN_TABLE=$(3) openroad -exit -no_init -threads 1 flow/scripts/asu_pin_table.tcl
+
+handoff-pins:
+	$(call pin_table,partition,$(PARTITION_RESULTS)/6_final.odb,$(HANDOFF_PARTITION)/asu_partition_pins.csv)
+	$(call pin_table,top,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP)/asu_top_pins.csv)
+
+pin-tables: partition-final top-final
+	$(call pin_table,partition,$(PARTITION_RESULTS)/6_final.odb,doc/pins/asu_partition_pins.csv)
+	$(call pin_table,top,$(TOP_RESULTS)/6_final.odb,doc/pins/asu_top_pins.csv)

@@ -50,6 +50,7 @@ every spine-hub wire runs (`make top-route-picture`).
 | `doc/interface.rst` | Every top and partition port, the packet, tag, partial and error formats, transfer rules and reset outcomes |
 | `doc/arithmetic.rst` | The bit-exact FP32, E4M3 and BF16 arithmetic that the model, the RTL and the bench share |
 | `doc/design_review.rst` | The review findings R1 to R10 and S1 to S5, their fixes and the runs that cover them |
+| `doc/integration.rst` | The integration notes for the chip: outline, pins, clock, reset, scan, supplies, budgets, views and open items |
 | `runs/README.rst` | The table of flow runs and a record of each run that decided something |
 
 ## Targets
@@ -119,20 +120,24 @@ bench.
 | `make partition-views` | LEF and Liberty (SS, TT, FF, one corner a session) of the routed partition |
 | `make partition-check` | the floorplan and scan check of the placed partition |
 | `make signoff-early` | `signoff --early` on the placed partition and the synthesized top |
-| `make signoff` | both levels to GDS, `signoff run` on each, then the project's checks |
+| `make signoff` | both levels to GDS, `signoff run` on each, then the project's checks and the hand-off |
+| `make handoff` | both levels' GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, standalone SDCs and pin tables in `build/handoff/` |
+| `make pin-tables` | the pin tables in `doc/pins/` from the final layouts, with the pin side check |
 | `make cell-counts` | synthesis at 2, 4 and 8 lanes and the table in `runs/` |
 | `make ci` | what `.ci/run` runs |
 
-The hand-off views are built by make: GDS, netlist, SPEF and SDC as
-`6_final.*` in each level's results folder, and the partition's LEF and
-Liberty in `build/asu_partition/views/`, written from an SDC without a
-driving cell on the clock. The H-tree is `flow/scripts/asu_top_htree.tcl`,
-the pin orders are in the floorplan scripts and the budgets in
-`signoff/asu_partition.budgets.toml`.
+`make handoff` collects both levels' views for chip integration in
+`build/handoff/`, one folder a level: GDS, LEF, Liberty at SS, TT and FF,
+the final netlist, SPEF, a standalone SDC of each mode, the pin table and,
+at the top, the H-tree script (`flow/scripts/asu_top_htree.tcl`). The
+top's LEF and Liberty are written there like the partition's, one corner
+a session, and its LEF shows the L by OVERLAP shapes. The pin tables are
+committed in `doc/pins/`, and `doc/integration.rst` gives the pins,
+budgets and views to the chip.
 
 `make signoff` runs `signoff-partition`, `signoff-top`, `check-scan`,
-`check-xcheck`, `check-flat`, `check-cells` and `check-final-floorplan`,
-each to its end, and fails if any failed. It has not yet run whole.
+`check-xcheck`, `check-flat`, `check-cells`, `check-final-floorplan` and
+`handoff`, each to its end, and fails if any failed. It has not yet run whole.
 
 `.ci/run` runs `make ci-tests` (the tests above, `signoff --only
 lock,design,bench` and `--only mutants` at both levels) beside `make
