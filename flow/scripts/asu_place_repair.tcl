@@ -3,6 +3,28 @@
 # ============================================================================
 
 # ============================================================================
+# Fanout bound
+# ============================================================================
+# A select net of the drain unit drove 66 loads over 85.6 um of M2 to M4
+# once routed (run P11), and its far loads read 349.6 ps of slew at FF
+# against 320 ps, where placement parasitics had given 109.6 ps. Nets are
+# split here to at most 48 loads, so that a net of that kind is driven in
+# two parts from beside its loads, each with about half the wire. The
+# bound stays in this session's constraints only.
+#
+# Wires are bounded to 130 um as well. On M2, the most resistive routing
+# layer (46.2 ohm and 0.185 fF a micron in the platform's RC), a wire alone
+# ramps in about 1.1 r c L^2, which is 160 ps at 130 um, half the 320 ps
+# limit, and the rest is left for the driver and for extraction, which
+# read the partition's net above three times slower than placement did.
+# The top's slew misses were the far ends of longer wires through the east
+# channel (sign-off S10, worst 434.4 ps).
+estimate_parasitics -placement
+set_max_fanout 48 [current_design]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 130
+detailed_placement
+
+# ============================================================================
 # Repair
 # ============================================================================
 estimate_parasitics -placement
