@@ -46,8 +46,10 @@
       "rtl/asu_fp_div.v",
       "rtl/asu_fp_to_bf16.v",
       "rtl/asu_merge.v",
+      "rtl/asu_notch_pins.v",
       "rtl/asu_packet_parser.v",
       "rtl/asu_result_output.v",
+      "rtl/asu_scan_pins.v",
       "rtl/asu_skid_buffer.v",
       "rtl/asu_slot_table.v",
       "rtl/asu_spine.v",
@@ -72,7 +74,7 @@
       "+test=basic",
       "+test=framing",
       "+test=backpressure",
-      "+test=reset_length"
+      "+test=reset_length +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

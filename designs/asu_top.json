@@ -21,10 +21,12 @@
     "rtl/asu_fp_to_bf16.v",
     "rtl/asu_ingress.v",
     "rtl/asu_merge.v",
+    "rtl/asu_notch_pins.v",
     "rtl/asu_packet_parser.v",
     "rtl/asu_partition.v",
     "rtl/asu_query_ram.v",
     "rtl/asu_result_output.v",
+    "rtl/asu_scan_pins.v",
     "rtl/asu_score.v",
     "rtl/asu_skid_buffer.v",
     "rtl/asu_slot_table.v",
@@ -69,7 +71,7 @@
       "+test=basic",
       "+test=framing",
       "+test=backpressure",
-      "+test=reset_length"
+      "+test=reset_length +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/interface.rst",

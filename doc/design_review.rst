@@ -157,3 +157,152 @@ it. Bench runs are named by their ``+test`` plusarg (``tb/asu_tb.sv``).
 S1 changes the header's valid-count field and S2 adds the top input
 ``pkt_first``, which takes the packet interface's budget of 450 ps. Both were
 reviewed as above before the RTL was written.
+
+3 Registered east channel crossing
+==================================
+
+This change keeps only the notch-side port registers in the hub and moves
+every other spine unit into the spine strip, with one register on each side
+of the east channel for every signal between them. It adds a register stage
+on the notch inputs and outputs, a read data stage and a deeper reset path.
+It was reviewed before any RTL change, so each cover below names the bench
+run or flow run that is to cover it. Cycle *c* is counted as in the
+Morioka-ASU Interface, and the reset is low in cycles *a* to *b*. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Cover
+   * - X1
+     - The new read stage is placed on ``rd<g>_valid`` only. A beat at the
+       pins in cycle *c* then has its valid in the partition input register
+       in cycle *c* + 4 but its tag and data in cycle *c* + 3, so the
+       partition checks the bus of cycle *c* + 1, which holds no beat at the
+       2-cycle spacing, and every legal beat is taken as stray or sequence
+       error.
+     - high
+     - Valid, tag and data of all four groups pass the same stages (1,060
+       registers), or the read path keeps three stages as X2 gives.
+     - To be covered by the spine unit bench (partition read beat equal to
+       the pins, delayed) and the ``basic`` and ``workload`` runs
+   * - X2
+     - With every bit staged, read data reach the partition input register
+       4 cycles after the top port, which uses the whole 4-cycle limit and
+       is one more than the Morioka-ASU Specification section 2.3 gives. The
+       1,060 registers (about 390 um2 as SDFHx1) and the other added
+       registers take the strip from 40% to about 43%, which the change does
+       not count.
+     - medium
+     - The reset stays three registers deep, as the Morioka-ASU
+       Specification section 4.3 states. The hub's ``rst_n`` pin register
+       feeds the spine's capture register, which resets the spine and drives
+       the partitions' ``rst_n`` pins directly. A beat at the pins in cycle
+       *c* then meets the reset of ``rst_n`` in cycle *c* in its partition
+       input register, so the read path keeps three stages and needs no
+       clear in the spine. The minimum length stays 4 cycles, and
+       ``pkt_ready`` still rises 4 cycles after the first edge that samples
+       ``rst_n`` high when the startup count is cut from three counts to
+       one. The path from the capture register to the four partition pins
+       (up to about 180 um) must meet the partition input budget.
+     - To be covered by ``reset_length`` and ``reset_reopen`` at the minimum
+       length with a beat in cycle *b* and in cycle *b* + 1, and placed
+       timing of the partition ``rst_n`` pins
+   * - X3
+     - The parser sees a transfer 3 cycles after the ``pkt_ready`` that
+       allowed it, so three ``pkt_ready`` values are in flight besides the
+       transfer in the capture register. A streaming sender keeps one entry
+       in the queue, and the room check then allows full rate only with 6
+       entries. At 4 entries ``pkt_ready`` is high in 4 cycles of 6 and at 5
+       entries in 5 of 6. With the room check left at one ``pkt_ready``, 4
+       entries overflow to 5 when the parser pops every third cycle.
+     - medium
+     - Six entries, and ``pkt_ready`` rises only while the queue count, the
+       captured transfer and the last three ``pkt_ready`` launch values add
+       to at most 5. The queue still holds fewer than a request's nine
+       packets. A packet not behind a held header reaches the partition
+       input register within 11 cycles of its transfer (8 before). The
+       16-cycle rule for a request's first beat needs no change, since the
+       last query is counted in the partition 6 cycles before the first beat
+       is checked with the three read stages of X2 (9 before).
+     - To be covered by the parser's full-queue assertion in every run, a
+       run at full packet rate that counts ``pkt_ready`` cycles, and
+       ``framing``
+   * - X4
+     - The change leaves the reset figures open. With the reset four
+       registers deep, the rule of the Morioka-ASU Specification section 4.3
+       (depth and one cycle) gives a 5-cycle minimum, while the Morioka-ASU
+       Interface section 7 and the reset runs use 4. With the startup count
+       unchanged, ``pkt_ready`` rises 6 cycles after the first edge that
+       samples ``rst_n`` high.
+     - medium
+     - X2 keeps both figures at 4. If the four-deep path is kept, the
+       interface gives 5 and 6, and the reset runs use 5 cycles. The done,
+       partial and error handshakes need 3 cycles in either case.
+     - To be covered by ``reset_length`` at the minimum length from a random
+       start state, and the first-cycle header check of ``reset_reopen``
+   * - X5
+     - The count of 216 crossing nets leaves out the hub's own needs. Its
+       scan flip-flops join the spine's chains, and stitching by location
+       can take each of the eight chains into the hub and back (up to 16
+       nets), each a Q to SI path that ``func`` timing checks. ``scan_en``
+       must reach their SE pins. The parser's copy of ``pkt_ready`` and the
+       ``res_valid`` and ``res_last`` that release a slot are three more
+       nets if they are taken from the hub's pin registers.
+     - low
+     - The hub's registers form one segment of one spine chain (2 nets). The
+       parser delays the ``pkt_ready`` launch register by two cycles itself,
+       which equals the hub's pin register whenever a transfer can be
+       counted. The slot is released from the spine's result launch
+       registers, so it is free in the cycle in which its last row is at the
+       pins, one cycle earlier than before, which the Morioka-ASU Interface
+       section 3 allows. A release from the hub would add a cycle to every
+       drain in the completion order.
+     - To be covered by the scan shift simulation of every chain, the
+       floorplan and scan check of the placed top, and ``workload``
+   * - X6
+     - After a held header's transfer in cycle *h*, ``pkt_ready`` is low at
+       the pins in cycle *h* + 4 (*h* + 2 before), which meets "within 4
+       cycles" with no margin. The ready latency of ``res`` becomes 4 cycles
+       and ``err`` is one cycle later. The change states that the 16-cycle
+       first-beat rule changes, which X3 shows is not needed.
+     - low
+     - The hold is decided on the captured packet, not on the queue entry.
+       The Morioka-ASU Interface sections 3, 6 and 7 are restated with the
+       figures of X2 to X4, and the first-beat rule stays.
+     - To be covered by ``backpressure`` with the ready check at 4 cycles,
+       and the bench's held-header check
+   * - X7
+     - Flat timing of T13g at SS in ``func`` misses by 12.5 ps from
+       ``scan_in[8]`` to an SI pin in ``u_partition0``. The kit's scan
+       flip-flop has an SI setup check with no condition, so case analysis
+       on ``scan_en`` does not remove it. The Morioka-ASU Interface section 1
+       leaves the partition chain ports unregistered, against the rule of
+       the Morioka-ASU Specification section 5 that every top port is
+       registered next to its pin.
+     - high
+     - The 32 partition chain inputs and 32 outputs are registered in the
+       spine at the north pins, with D and SI both on the port. The path
+       becomes register to register with about 380 ps of slack (532.5 ps of
+       path against 970 ps less about 56 ps clock to Q). The registers are
+       stitched in the RTL and left out of the spine's chains, and each
+       partition chain grows by two. A ``func`` exception was not taken,
+       because it needs a proof and leaves the port rule broken.
+     - To be covered by flat timing in both modes at SS and FF, the scan
+       shift simulation with the new chain lengths, and the scan check
+
+The review worked through the result path, the ``pt_ready`` loop, the error
+merge and slot table orderings and the throughput, and found them correct.
+The ready latency of 4 cycles needs no more room in the row queue, because
+the reservation and the pop stay in the strip. Every added stage sits at the
+pins, so no internal ordering changes. The ``workload`` run spans cycles 45
+to 61,281 over 96 blocks (638 cycles a block). Up to 12 more cycles of tail
+keep 638 and up to 204 keep the 640-cycle limit, against the 1 to 4 that the
+change adds. The per-region cell split of T12n, the routing capacity of the
+east channel for the added nets, and hold at FF on the new crossings were
+not checked.

@@ -7,9 +7,10 @@ Morioka-ASU Interface
 =============================
 
 Morioka-ASU has one clock, ``clk``, and one synchronous active-low reset,
-``rst_n``. Every functional port of ``asu_top`` is registered next to its
-pin inside ``u_spine``. The clock, ``scan_en`` and the scan chain ports are
-not. All numbers below are in
+``rst_n``. Every functional port of ``asu_top`` and every partition scan
+chain port is registered next to its pin inside ``u_spine``. The clock,
+``scan_en`` and the ports of the spine's own chains (``scan_in[7:0]``,
+``scan_out[7:0]``) are not. All numbers below are in
 cycles of ``clk`` unless a unit is given. Cycle *c* is the interval that
 begins with rising edge *c*, and a signal "in cycle *c*" is its value just
 before edge *c* + 1.
@@ -50,9 +51,11 @@ The read data ports exist for g = 0 to 3, and bank group g is served by
 ``u_partition<g>``. ``pkt_first`` is an addition to the first port list
 (review finding S2 in ``doc/design_review.rst``). Scan chain *k* runs from
 ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 7 are the spine's, and chains
-8 + 8g to 15 + 8g belong to ``u_partition<g>`` and run from the top's pins
-to the partition's own scan pins with no spine register between them.
-``scan_en`` is 0 in ``func`` and 1 in ``shift``.
+8 + 8g to 15 + 8g belong to ``u_partition<g>``. Each of these passes one
+register of ``u_spine/u_scan_pins`` between ``scan_in[k]`` and the
+partition's scan pin and one between the partition's scan pin and
+``scan_out[k]``, so it is two flip-flops longer than the partition's own
+chain. ``scan_en`` is 0 in ``func`` and 1 in ``shift``.
 
 2 Number formats
 ================
@@ -120,13 +123,19 @@ The packet rules are:
   ``pkt_first`` is not examined and the packet is taken as query data.
 - A header that names a busy slot waits at the head of the packet queue
   until the slot is free. Later packets wait behind it, and ``pkt_ready``
-  falls within 4 cycles. A slot is busy from the transfer of its header
-  until the transfer of its last result row on ``res``.
+  is low from the fourth cycle after the header's transfer for as long as
+  the header waits. A slot is busy from the cycle in which its header is
+  transferred to the third cycle before the one in which its last result
+  row is on ``res``, both included. A header for the slot that is
+  transferred later does not wait.
 - Every transferred packet that does not wait behind such a header is
-  processed within 8 cycles of its transfer. The queue holds at most four
-  packets and a request has at least nine, so a request's last query packet
-  is always transferred after its header has left the queue, and the timing
-  rule of section 4 can be counted from that transfer.
+  processed within 11 cycles of its transfer, which means that its command
+  is in the partitions' input registers at the latest 11 edges after the
+  edge at which it is transferred. At most six packets lie between their
+  transfer and their departure from the queue, and a request has at least
+  nine, so a request's last query packet is always transferred after its
+  header has left the queue, and the timing rule of section 4 can be
+  counted from that transfer.
 
 4 Read beats
 ============
@@ -222,13 +231,13 @@ elements 8r to 8r + 7. ``res_id`` is the header's ID, ``res_last`` is high on
 row hd/8 - 1, and ``res_error`` is high on every row of a request in which any
 partition set its error flag.
 
-``res`` has a ready latency of two cycles. The receiver drives ``res_ready``
-in cycle *c* to allow a row in cycle *c* + 2. The block raises ``res_valid``
-in cycle *c* + 2 only if ``res_ready`` was high in cycle *c*, and every cycle
-with ``res_valid`` high transfers one row. Rows of one request are returned
-in order and never interleave with another request's rows. Requests are
-returned in the order in which their last partition finished. When several
-finish in the same cycle, the lower slot goes first.
+``res`` has a ready latency of four cycles. The receiver drives
+``res_ready`` in cycle *c* to allow a row in cycle *c* + 4. The block raises
+``res_valid`` in cycle *c* + 4 only if ``res_ready`` was high in cycle *c*,
+and every cycle with ``res_valid`` high transfers one row. Rows of one
+request are returned in order and never interleave with another request's
+rows. Requests are returned in the order in which their last partition
+finished. When several finish in the same cycle, the lower slot goes first.
 
 7 Reset
 =======
@@ -259,9 +268,10 @@ may go on running through a reset of the block alone, with these outcomes:
 =================
 
 Every functional partition port is registered on both sides of the
-boundary, and all of them lie on the spine edge. ``scan_en`` and the scan
-chain ports are wired straight through to the top's pins. The ports of ``asu_partition`` are listed
-below. The budgets are 300 ps on inputs and 400 ps on outputs.
+boundary, and all of them lie on the spine edge. ``scan_en`` is wired
+straight through to the top's pin, and each scan chain port passes one
+register in the spine (section 1). The ports of ``asu_partition`` are
+listed below. The budgets are 300 ps on inputs and 400 ps on outputs.
 
 ================  =====  ===  ================================================
 Port              Width  Dir  Use

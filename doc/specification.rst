@@ -33,6 +33,12 @@ Instance              Module              Contents
                                           table, command distribution, skid
                                           buffers, merge, result output,
                                           error merge. Flat in the top.
+``u_notch_pins``      ``asu_notch_pins``  In ``u_spine``. Pin registers of the
+                                          notch ports, placed in the hub under
+                                          the notch
+``u_scan_pins``       ``asu_scan_pins``   In ``u_spine``. Registers of the 32
+                                          partition scan chain inputs and 32
+                                          outputs, at the north pins
 ``u_partition0``      ``asu_partition``   Bank group 0, south-west, R0
 ``u_partition1``      ``asu_partition``   Bank group 1, north-west, R0
 ``u_partition2``      ``asu_partition``   Bank group 2, south-east, MY
@@ -154,7 +160,54 @@ m_p and l_p and then hd/2 words of two FP32 elements. Each stream enters a
 four-entry buffer in the spine. The merge takes a beat only when all four
 buffers hold one, forms the merge factors once, then combines one element a
 cycle, rounds to BF16 and packs eight elements into each row. A request at
-hd = 128 returns 16 rows in about 130 cycles.
+hd = 128 returns 16 rows in about 130 cycles. The merge sits whole in the
+spine strip, so none of its stages crosses the east channel.
+
+A row is written into a four-row queue element by element and is popped
+when the captured ``res_ready`` allows. The slot is released when the last
+row leaves its launch register, one cycle before the row is on the pins.
+
+Every notch port passes two registers, one in the hub and one in the spine
+strip, with the east channel between them. No logic lies between the two
+but the clear of three hub registers by the ``rst_n`` port (section 4.3).
+The stages are listed below. A packet is transferred at edge *t*, and
+``res_ready`` is high in cycle *c*.
+
+==============================================================  ==========
+Event                                                           Edge
+==============================================================  ==========
+Packet in the hub's pin register                                *t*
+Packet in the parser's capture register, transfer counted       *t* + 1
+Packet in the queue, command issued when the queue was empty    *t* + 2
+Command in the command register                                 *t* + 3
+Command in the partition pin registers                          *t* + 4
+Command in the partition input registers                        *t* + 5
+Same, with five packets ahead and one drain command             *t* + 11
+``pkt_ready`` launch register low after a held header           *t* + 2
+``pkt_ready`` low at the pins after a held header               *t* + 3
+``res_ready`` in the hub's pin register                         *c* + 1
+``res_ready`` in the capture register, row popped               *c* + 2
+Row in the launch registers                                     *c* + 3
+Row on the pins                                                 *c* + 4
+==============================================================  ==========
+
+A ``pkt_ready`` launched in cycle *k* allows a transfer that reaches the
+capture register in cycle *k* + 3. The parser therefore raises ``pkt_ready``
+only while the queue count, the captured transfer and the launch values of
+cycles *k*, *k* - 1 and *k* - 2 add to at most 5, which leaves room in the
+six-entry queue for every transfer still in flight. A streaming sender keeps
+one packet in the queue, so the sum is 5 and ``pkt_ready`` stays high at
+full rate. The pop is left out of the sum, which keeps the queue off the
+``pkt_ready`` path at the cost of two entries. The parser's copy of the
+``pkt_ready`` that the sender saw is the launch register delayed by three
+cycles and cleared by the spine's reset, which equals the hub's pin register
+delayed by two in every cycle. An assertion in the parser checks that no
+packet enters a full queue.
+
+An error report from a partition's output register reaches the ``err`` pins
+6 edges after it was loaded: the spine's capture register, the merge of one
+cycle's reports, the filter, the queue, the launch register and the hub's
+pin register.
 
 3 Memories
 ==========
@@ -256,14 +309,54 @@ wrapper around the kit's ICGx1 cell, whose test enable is ``scan_en``.
 4.3 Reset
 ---------
 
-``rst_n`` is synchronous and active low. It is registered at the pin, again
-before each partition, and once more inside the partition, which is the same
-depth as the read data path, so a beat at the pins in a cycle with ``rst_n``
-low meets the reset in its partition. Control registers (valid bits,
-counters and state) are reset, and data registers are not. The minimum
-length of 4 cycles covers the three register stages of the reset path and
-one cycle in which every control register is held. ``pkt_ready`` rises 4
-cycles after the reset ends, when every part has left reset.
+``rst_n`` is synchronous and active low. It passes three registers, the
+same depth as the read data path, so a beat at the pins in a cycle with
+``rst_n`` low meets the reset in its partition's input register, and the
+read data path needs no clear of its own. Control registers (valid bits,
+counters and state) are reset, and data registers are not. The reset
+registers and what each one clears are listed below.
+
+=====  ===================================  =====================================
+Depth  Stage                                Clears
+=====  ===================================  =====================================
+0      ``rst_n`` port                       The hub's ``pkt_ready``, ``res_valid``
+                                            and ``err_valid`` pin registers
+1      ``rst_n`` pin register in the hub    Nothing
+2      ``reset_n`` in the spine, and one    The spine, its launch registers
+       register at each partition's pins    included, and the command registers
+                                            at the partitions' pins
+3      ``local_rst_n`` in the partition     The partition, and the read beat in
+                                            its input register
+=====  ===================================  =====================================
+
+The three outputs cleared at depth 0 must be low in the cycle after the
+first edge that samples ``rst_n`` low, which only the port itself can reach
+in time. The port and the hub both lie at the notch, so the clear is a short
+path.
+
+With ``rst_n`` low in cycles *a* to *b*, the minimum length follows from
+these needs:
+
+- The hub's valid and ready registers are low in cycles *a* + 1 to *b* + 1,
+  and the launch registers behind them are cleared in cycles *a* + 3 to
+  *b* + 3, which the pins show in cycles *a* + 4 to *b* + 4. The outputs stay
+  low without a gap only for a length of at least 3.
+- The spine leaves reset in cycle *b* + 3 and the partitions in cycle *b* +
+  4. The spine's capture registers of ``done``, ``pt`` and ``err`` take in
+  cycle *b* + 4 what the partitions' output registers held in cycle *b* + 3,
+  which is cleared for a length of at least 2. The commands and the
+  ``pt_ready`` that a partition takes in its first cycle out of reset come
+  from spine registers still cleared in cycle *b* + 3.
+- Every valid bit, counter, queue pointer and state register, in the packet
+  and row queues, the skid buffers, the error queue, the completion order and
+  the parser's copy of ``pkt_ready``, is cleared at one edge by its own
+  reset.
+
+The minimum length is 4 cycles, the depth of the reset path and one cycle,
+which is one more than the largest need above. The parser launches
+``pkt_ready`` from its second cycle out of reset, so the pins show it in
+cycle *b* + 6, 4 cycles after the first edge that samples ``rst_n`` high, when
+every partition has left reset.
 
 4.4 Scan
 --------
@@ -272,6 +365,14 @@ Every flip-flop is a scan flip-flop. The chains are stitched by location
 after placement, eight in each partition and eight in the spine, 40 at the
 top. ``scan_en`` is 0 in ``func`` and 1 in ``shift`` by case analysis on the
 port, and it is never registered.
+
+The 32 partition chain inputs and 32 outputs are registered in
+``u_spine/u_scan_pins`` at the north pins, so that no top port reaches a
+partition's scan input without a register. Each of these registers takes SI
+from the same net as D and is left out of the spine's chains, so it is one
+stage of the partition chain that it serves in both modes. Chains 8 to 39 at
+the top are therefore two flip-flops longer than the partition's chains, and
+chains 0 to 7 keep the spine's own lengths.
 
 5 Timing budgets
 ================
@@ -325,7 +426,11 @@ The top is an L-shaped die. The channel's command and address block takes
 the north-east corner, a quarter of the width by a third of the height. The
 partitions stand in two mirrored pairs about a north-south spine, so that
 the four clock pins face each other across it. The hub under the notch holds
-the notch-side port registers, the skid buffers and the merge.
+only the notch-side port registers (``u_spine/u_notch_pins``, 216
+flip-flops). The rest of the spine, the merge whole among it, sits in the
+spine strip between the partition pairs. Every wire between the two runs
+from a register to a register through the east channel, so no datapath stage
+crosses it.
 
 The main sizes are derived below from the synthesized partition at four
 lanes (``runs/cell_counts.rst``) and the floorplan scripts in

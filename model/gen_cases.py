@@ -161,7 +161,7 @@ class Case:
         self.next_id += 1
         check_packing(req)
         record = {"request": req, "expect": RESULT, "early": None, "reopen_gate": False, "noise": False,
-                  "after_reset": 0, "first_query": False, "start": 0}
+                  "after_reset": 0, "first_query": False, "start": 0, "reset_packet": None}
         for key, value in control.items():
             if key not in record:
                 raise KeyError(key)
@@ -225,7 +225,8 @@ class Case:
                 | int(record["reopen_gate"]) << 6
                 | int(record["noise"]) << 7
                 | record["after_reset"] << 8
-                | int(record["first_query"]) << 16)
+                | int(record["first_query"]) << 16
+                | (0 if record["reset_packet"] is None else record["reset_packet"] + 1) << 17)
 
     def write(self, folder, flip=False):
         os.makedirs(folder, exist_ok=True)
@@ -585,14 +586,31 @@ def run_backpressure(case):
 
 
 def run_reset_length(case):
+    """Requests for the stretches before, between and after the four resets of the run.
+
+    Ten requests in the first stretch fill the eight slots, so that the ninth header waits for
+    slot 0 while request 0 returns its rows, where the first reset falls. The second reset starts
+    in the cycle in which a header is transferred and the third in that of a query packet, 400
+    cycles into their stretches, and both requests are cleared with the one before them. The
+    fourth falls at a random point, and the requests after it must return.
+    """
     rng = case.rng
-    specs = [(rng.choice((64, 128)), rng.randint(1, 2), rng.randint(1, 64)) for _ in range(15)]
+    # requests, packet of the second request at which the next reset starts, and its delay
+    stretches = [(10, None, 0), (3, 0, 400), (3, 5, 400), (3, None, 0), (3, None, 0)]
     indices = []
-    for number, (hd, nblk, nval) in enumerate(specs):
-        after = 0 if number < 6 else (number - 3) // 3
-        expect = RESULT if number >= 12 else EITHER
-        indices.append(case.request(hd, nblk, nval, slot=number % 8, after_reset=after, expect=expect,
-                                    pooled=True))
+    for after, (count, packet, delay) in enumerate(stretches):
+        for k in range(count):
+            marked = packet is not None and k == 1
+            if after == len(stretches) - 1:
+                expect = RESULT
+            elif packet is not None and k < 2:
+                expect = CANCELLED
+            else:
+                expect = EITHER
+            hd, nblk, nval = rng.choice((64, 128)), rng.randint(1, 2), rng.randint(1, 64)
+            indices.append(case.request(hd, nblk, nval, slot=len(indices) % 8, after_reset=after, expect=expect,
+                                        reset_packet=packet if marked else None, start=delay if marked else 0,
+                                        pooled=True))
     for r in indices:
         case.blocks_in_turn([r])
 

@@ -1,9 +1,8 @@
 // ============================================================================
-// asu_error_merge.v : error report merge, filter, queue and err pins
+// asu_error_merge.v : error report merge, filter, queue and err launch
 // ============================================================================
 module asu_error_merge (
     input  wire        clk,
-    input  wire        rst_n,
     input  wire        reset_n,
 
     input  wire [3:0]  report_valid,
@@ -183,17 +182,17 @@ always @(posedge clk) begin
 end
 
 // ----------------------------------------------------------------------------
-// Error pin registers
+// Error launch registers
 // ----------------------------------------------------------------------------
 always @(posedge clk) begin
-    if (!rst_n || !reset_n)
+    if (!reset_n)
         err_valid <= 1'b0;
     else
         err_valid <= pop;
 end
 
 always @(posedge clk) begin
-    if (!rst_n || !reset_n) begin
+    if (!reset_n) begin
         err_code <= 4'd0;
         err_slot <= 3'd0;
     end else if (pop) begin

@@ -1,16 +1,15 @@
 // ============================================================================
-// asu_packet_parser.v : packet pins, queue, framing and slot opening
+// asu_packet_parser.v : packet capture, queue, framing and slot opening
 // ============================================================================
 module asu_packet_parser (
     input  wire        clk,
-    input  wire        rst_n,
     input  wire        reset_n,
     input  wire        scan_en,
 
-    input  wire        pkt_valid,
-    input  wire        pkt_first,
-    input  wire [63:0] pkt_data,
-    output reg         pkt_ready,
+    input  wire        pkt_valid_pin,
+    input  wire        pkt_first_pin,
+    input  wire [63:0] pkt_data_pin,
+    output reg         pkt_ready_launch,
 
     input  wire [7:0]  slot_busy,
     input  wire        command_grant,
@@ -30,32 +29,45 @@ localparam COMMAND_SETUP = 2'd0;
 localparam COMMAND_QUERY = 2'd1;
 
 // ----------------------------------------------------------------------------
-// Pin registers and transfer detection
+// Capture registers and transfer detection
 // ----------------------------------------------------------------------------
-// pkt_ready_shown holds the pkt_ready that the sender saw at the edge that
-// captured pkt_valid, so together they tell a transfer.
-reg        pkt_valid_q;
-reg        pkt_first_q;
-reg [63:0] pkt_data_q;
-reg        pkt_ready_shown;
+// A packet at the pins in cycle c is captured here in cycle c + 2. The
+// pkt_ready that the sender saw with it is the launch register of cycle
+// c - 1, which is delayed here instead of being brought back from the hub.
+// ready_shown is cleared by the spine's reset, which is the rst_n port two
+// cycles late, so it matches the hub's pin register that rst_n clears.
+reg        pkt_valid_capture;
+reg        pkt_first_capture;
+reg [63:0] pkt_data_capture;
+reg        ready_q1;
+reg        ready_q2;
+reg        ready_shown;
 
 always @(posedge clk) begin
-    pkt_valid_q     <= pkt_valid;
-    pkt_first_q     <= pkt_first;
-    pkt_data_q      <= pkt_data;
-    pkt_ready_shown <= pkt_ready;
+    pkt_valid_capture <= pkt_valid_pin;
+    pkt_first_capture <= pkt_first_pin;
+    pkt_data_capture  <= pkt_data_pin;
+    ready_q1          <= pkt_ready_launch;
+    ready_q2          <= ready_q1;
 end
 
-wire transfer = pkt_valid_q & pkt_ready_shown;
+always @(posedge clk) begin
+    if (!reset_n)
+        ready_shown <= 1'b0;
+    else
+        ready_shown <= ready_q2;
+end
+
+wire transfer = pkt_valid_capture & ready_shown;
 
 // ----------------------------------------------------------------------------
 // Packet queue
 // ----------------------------------------------------------------------------
-reg  [3:0]   entry_valid;
-wire [3:0]   entry_first;
-wire [255:0] entry_data;
-reg  [1:0]   write_pointer;
-reg  [1:0]   read_pointer;
+reg  [5:0]   entry_valid;
+wire [5:0]   entry_first;
+wire [383:0] entry_data;
+reg  [2:0]   write_pointer;
+reg  [2:0]   read_pointer;
 reg  [2:0]   queue_count;
 
 wire        head_valid = entry_valid[read_pointer];
@@ -63,20 +75,23 @@ wire        head_first = entry_first[read_pointer];
 wire [63:0] head_data  = entry_data[64*read_pointer +: 64];
 wire        pop;
 
+wire [2:0] write_next = (write_pointer == 3'd5) ? 3'd0 : write_pointer + 3'd1;
+wire [2:0] read_next  = (read_pointer == 3'd5) ? 3'd0 : read_pointer + 3'd1;
+
 always @(posedge clk) begin
     if (!reset_n) begin
-        entry_valid   <= 4'd0;
-        write_pointer <= 2'd0;
-        read_pointer  <= 2'd0;
+        entry_valid   <= 6'd0;
+        write_pointer <= 3'd0;
+        read_pointer  <= 3'd0;
         queue_count   <= 3'd0;
     end else begin
         if (transfer) begin
             entry_valid[write_pointer] <= 1'b1;
-            write_pointer              <= write_pointer + 2'd1;
+            write_pointer              <= write_next;
         end
         if (pop) begin
             entry_valid[read_pointer] <= 1'b0;
-            read_pointer              <= read_pointer + 2'd1;
+            read_pointer              <= read_next;
         end
         queue_count <= queue_count + {2'd0, transfer} - {2'd0, pop};
     end
@@ -85,7 +100,7 @@ end
 // each entry sits behind its own clock gate, open only when it is written
 genvar entry;
 generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : entries
+    for (entry = 0; entry < 6; entry = entry + 1) begin : entries
         reg         first;
         reg  [63:0] data;
         wire        entry_clk;
@@ -98,8 +113,8 @@ generate
         );
 
         always @(posedge entry_clk) begin
-            first <= pkt_first_q;
-            data  <= pkt_data_q;
+            first <= pkt_first_capture;
+            data  <= pkt_data_capture;
         end
 
         assign entry_first[entry]         = first;
@@ -115,51 +130,56 @@ always @(posedge clk) begin
     if (!reset_n)
         checks_armed <= 1'b1;
     if (reset_n && checks_armed) begin
-        assert (!(transfer && (queue_count == 3'd4)))
+        assert (!(transfer && (queue_count == 3'd6)))
             else $error("asu_packet_parser: packet transferred into a full queue");
     end
 end
 
 // ----------------------------------------------------------------------------
-// Startup count
+// Startup
 // ----------------------------------------------------------------------------
-// pkt_ready rises at the fourth edge after the reset pin register goes high,
-// when every partition is out of reset.
-reg [1:0] startup_count;
-wire      startup_done = (startup_count == 2'd3);
+// pkt_ready is launched from the second cycle out of the spine's reset, so
+// it reaches the pins 4 cycles after the first edge that samples rst_n high,
+// when every partition has left reset.
+reg startup_done;
 
 always @(posedge clk) begin
     if (!reset_n)
-        startup_count <= 2'd0;
-    else if (!startup_done)
-        startup_count <= startup_count + 2'd1;
+        startup_done <= 1'b0;
+    else
+        startup_done <= 1'b1;
 end
 
 // ----------------------------------------------------------------------------
 // Ready
 // ----------------------------------------------------------------------------
-// Room is kept for the packet in the pin register, one taken at the next edge
-// and one under the new pkt_ready. A packet marked first that names a busy
-// slot lowers pkt_ready at once, so a waiting header stops the sender within
-// two cycles of its transfer.
-reg [3:0] entry_blocked;
+// A pkt_ready launched in cycle c is captured here with its packet in cycle
+// c + 3, so the queue keeps room for the captured transfer, the three launch
+// values in flight and the new one. A streaming sender keeps one entry
+// queued, so six entries hold pkt_ready high. The pop stays out of the
+// count, to keep it off this path.
+//
+// A header for a busy slot lowers pkt_ready from the capture stage, which
+// the pins show 4 cycles after its transfer, and then from the queue for as
+// long as it waits.
+reg [5:0] entry_blocked;
 integer   waiting;
 
 always @(*) begin
-    for (waiting = 0; waiting < 4; waiting = waiting + 1) begin
+    for (waiting = 0; waiting < 6; waiting = waiting + 1) begin
         entry_blocked[waiting] = entry_valid[waiting] & entry_first[waiting] & slot_busy[entry_data[64*waiting+8 +: 3]];
     end
 end
 
-wire pin_blocked = transfer & pkt_first_q & slot_busy[pkt_data_q[10:8]];
-wire [2:0] claimed = queue_count + {2'd0, transfer} + {2'd0, pkt_ready};
-wire room = (claimed <= 3'd3);
+wire       capture_blocked = transfer & pkt_first_capture & slot_busy[pkt_data_capture[10:8]];
+wire [3:0] claimed         = {1'b0, queue_count} + {3'd0, transfer} + {3'd0, pkt_ready_launch} + {3'd0, ready_q1} + {3'd0, ready_q2};
+wire       room            = (claimed <= 4'd5);
 
 always @(posedge clk) begin
-    if (!rst_n || !reset_n)
-        pkt_ready <= 1'b0;
+    if (!reset_n)
+        pkt_ready_launch <= 1'b0;
     else
-        pkt_ready <= startup_done & room & ~pin_blocked & ~(|entry_blocked);
+        pkt_ready_launch <= startup_done & room & ~capture_blocked & ~(|entry_blocked);
 end
 
 // ----------------------------------------------------------------------------

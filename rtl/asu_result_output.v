@@ -1,13 +1,12 @@
 // ============================================================================
-// asu_result_output.v : result row queue and res pin registers
+// asu_result_output.v : result row queue and res launch registers
 // ============================================================================
 module asu_result_output (
     input  wire         clk,
-    input  wire         rst_n,
     input  wire         reset_n,
     input  wire         scan_en,
 
-    input  wire         res_ready,
+    input  wire         res_ready_pin,
     output reg          res_valid,
     output reg  [127:0] res_data,
     output reg  [7:0]   res_id,
@@ -32,14 +31,15 @@ module asu_result_output (
 localparam ROWS = 4;
 
 // ----------------------------------------------------------------------------
-// Ready pin register
+// Ready capture register
 // ----------------------------------------------------------------------------
-// res_ready of cycle c is seen here in cycle c + 1, so a row popped then is
-// on the pins in cycle c + 2, the ready latency of res.
+// res_ready of cycle c is seen here in cycle c + 2, through the hub's pin
+// register, so a row popped then is launched in cycle c + 3 and is on the
+// pins in cycle c + 4, the ready latency of res.
 reg res_ready_q;
 
 always @(posedge clk) begin
-    res_ready_q <= res_ready;
+    res_ready_q <= res_ready_pin;
 end
 
 // ----------------------------------------------------------------------------
@@ -107,10 +107,10 @@ always @(posedge clk) begin
 end
 
 // ----------------------------------------------------------------------------
-// Result pin registers
+// Result launch registers
 // ----------------------------------------------------------------------------
 always @(posedge clk) begin
-    if (!rst_n || !reset_n)
+    if (!reset_n)
         res_valid <= 1'b0;
     else
         res_valid <= pop;
@@ -132,7 +132,7 @@ end
 
 // The flags are control outputs, so they are reset and never unknown.
 always @(posedge clk) begin
-    if (!rst_n || !reset_n) begin
+    if (!reset_n) begin
         res_last  <= 1'b0;
         res_error <= 1'b0;
     end else if (pop) begin
@@ -141,6 +141,8 @@ always @(posedge clk) begin
     end
 end
 
+// The slot is released as its last row leaves the launch register, a cycle
+// before the row is on the pins, so the release needs no net from the hub.
 assign release_valid = res_valid & res_last;
 
 // Checked from the first cycle after a reset, since the registers start

@@ -35,13 +35,14 @@ module asu_spine (
     output wire [2:0]    err_slot,
 
     input  wire          scan_en,
-    // chains are stitched by the flow, so scan_in has no RTL load
+    // the spine's chains 0 to 7 are stitched by the flow, so those bits of
+    // scan_in have no RTL load
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]    scan_in,
+    input  wire [39:0]   scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [7:0]    scan_out,
+    output wire [39:0]   scan_out,
 
-    output reg  [3:0]    partition_rst_n,
+    output wire [3:0]    partition_rst_n,
     output reg  [3:0]    partition_rd_valid,
     output reg  [31:0]   partition_rd_tag,
     output reg  [1023:0] partition_rd_data,
@@ -57,59 +58,100 @@ module asu_spine (
     output wire [3:0]    partition_pt_ready,
     input  wire [3:0]    partition_err_valid,
     input  wire [15:0]   partition_err_code,
-    input  wire [11:0]   partition_err_slot
+    input  wire [11:0]   partition_err_slot,
+    output wire [31:0]   partition_scan_in,
+    input  wire [31:0]   partition_scan_out
 );
 
 localparam COMMAND_DRAIN = 2'd2;
 
-assign scan_out = 8'd0;
+assign scan_out[7:0] = 8'd0;
 
 // ----------------------------------------------------------------------------
-// Reset pin register
+// Notch pin registers
 // ----------------------------------------------------------------------------
-// reset_n is the spine's own reset. The partitions get one more register at
-// their pins and register it once more inside, the depth of the read beats.
+// The hub under the notch holds these registers and nothing else. Every
+// signal between them and the rest of the spine runs from a register to a
+// register across the east channel.
+wire         rst_n_pin;
+wire         pkt_valid_pin;
+wire         pkt_first_pin;
+wire [63:0]  pkt_data_pin;
+wire         res_ready_pin;
+wire         pkt_ready_launch;
+wire         res_valid_launch;
+wire [127:0] res_data_launch;
+wire [7:0]   res_id_launch;
+wire         res_last_launch;
+wire         res_error_launch;
+wire         err_valid_launch;
+wire [3:0]   err_code_launch;
+wire [2:0]   err_slot_launch;
+
+asu_notch_pins u_notch_pins (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .pkt_valid        (pkt_valid),
+    .pkt_first        (pkt_first),
+    .pkt_data         (pkt_data),
+    .res_ready        (res_ready),
+    .rst_n_pin        (rst_n_pin),
+    .pkt_valid_pin    (pkt_valid_pin),
+    .pkt_first_pin    (pkt_first_pin),
+    .pkt_data_pin     (pkt_data_pin),
+    .res_ready_pin    (res_ready_pin),
+    .pkt_ready_launch (pkt_ready_launch),
+    .res_valid_launch (res_valid_launch),
+    .res_data_launch  (res_data_launch),
+    .res_id_launch    (res_id_launch),
+    .res_last_launch  (res_last_launch),
+    .res_error_launch (res_error_launch),
+    .err_valid_launch (err_valid_launch),
+    .err_code_launch  (err_code_launch),
+    .err_slot_launch  (err_slot_launch),
+    .pkt_ready        (pkt_ready),
+    .res_valid        (res_valid),
+    .res_data         (res_data),
+    .res_id           (res_id),
+    .res_last         (res_last),
+    .res_error        (res_error),
+    .err_valid        (err_valid),
+    .err_code         (err_code),
+    .err_slot         (err_slot)
+);
+
+// ----------------------------------------------------------------------------
+// Reset capture register
+// ----------------------------------------------------------------------------
+// reset_n is the spine's own reset, rst_n two cycles late. Each partition's
+// reset is captured at the same depth at its pins and registered once more
+// inside, the depth of the read beats.
 reg reset_n;
 
 always @(posedge clk) begin
-    reset_n <= rst_n;
-end
-
-always @(posedge clk) begin
-    partition_rst_n <= {4{reset_n}};
+    reset_n <= rst_n_pin;
 end
 
 // ----------------------------------------------------------------------------
 // Read data, pin registers and partition pin registers
 // ----------------------------------------------------------------------------
-// Each valid stage is cleared by the reset of its own depth, so a beat at the
-// pins in a cycle with rst_n low never reaches a partition.
+// No stage is cleared here. A beat at the pins in cycle c meets the reset of
+// rst_n in cycle c in its partition's input register, and a clear by the
+// rst_n port would be a path from the notch to the south edge.
 reg [3:0]    read_valid_pin;
 reg [31:0]   read_tag_pin;
 reg [1023:0] read_data_pin;
 
 always @(posedge clk) begin
-    if (!rst_n)
-        read_valid_pin <= 4'd0;
-    else
-        read_valid_pin <= {rd3_valid, rd2_valid, rd1_valid, rd0_valid};
+    read_valid_pin <= {rd3_valid, rd2_valid, rd1_valid, rd0_valid};
+    read_tag_pin   <= {rd3_tag, rd2_tag, rd1_tag, rd0_tag};
+    read_data_pin  <= {rd3_data, rd2_data, rd1_data, rd0_data};
 end
 
 always @(posedge clk) begin
-    read_tag_pin  <= {rd3_tag, rd2_tag, rd1_tag, rd0_tag};
-    read_data_pin <= {rd3_data, rd2_data, rd1_data, rd0_data};
-end
-
-always @(posedge clk) begin
-    if (!reset_n)
-        partition_rd_valid <= 4'd0;
-    else
-        partition_rd_valid <= read_valid_pin;
-end
-
-always @(posedge clk) begin
-    partition_rd_tag  <= read_tag_pin;
-    partition_rd_data <= read_data_pin;
+    partition_rd_valid <= read_valid_pin;
+    partition_rd_tag   <= read_tag_pin;
+    partition_rd_data  <= read_data_pin;
 end
 
 // ----------------------------------------------------------------------------
@@ -162,13 +204,12 @@ wire        open_hd;
 
 asu_packet_parser u_packet_parser (
     .clk                (clk),
-    .rst_n              (rst_n),
     .reset_n            (reset_n),
     .scan_en            (scan_en),
-    .pkt_valid          (pkt_valid),
-    .pkt_first          (pkt_first),
-    .pkt_data           (pkt_data),
-    .pkt_ready          (pkt_ready),
+    .pkt_valid_pin      (pkt_valid_pin),
+    .pkt_first_pin      (pkt_first_pin),
+    .pkt_data_pin       (pkt_data_pin),
+    .pkt_ready_launch   (pkt_ready_launch),
     .slot_busy          (slot_busy),
     .command_grant      (~drain_issue),
     .command_issue      (packet_issue),
@@ -259,26 +300,28 @@ always @(posedge clk) begin
     command_rows_q <= packet_valid_rows;
 end
 
-// One register set for each partition, placed at its pins. In one module
-// synthesis merged the four sets, equal but for the row bits, into one
-// that fed all four partitions from the hub.
+// One register set for each partition, reset included, placed at its pins.
+// In one module synthesis merged the four sets, equal but for the row bits,
+// into one that fed all four partitions from the hub.
 genvar group;
 generate
     for (group = 0; group < 4; group = group + 1) begin : command_pins
         asu_command_pins #(
             .DRAIN_OP (COMMAND_DRAIN)
         ) u_command_pins (
-            .clk           (clk),
-            .reset_n       (reset_n),
-            .command_valid (command_valid_q),
-            .command_op    (command_op_q),
-            .command_slot  (command_slot_q),
-            .command_data  (command_data_q),
-            .command_rows  (command_rows_q[5*group +: 5]),
-            .cmd_valid     (partition_cmd_valid[group]),
-            .cmd_op        (partition_cmd_op[2*group +: 2]),
-            .cmd_slot      (partition_cmd_slot[3*group +: 3]),
-            .cmd_data      (partition_cmd_data[64*group +: 64])
+            .clk             (clk),
+            .reset_n         (reset_n),
+            .rst_n_pin       (rst_n_pin),
+            .command_valid   (command_valid_q),
+            .command_op      (command_op_q),
+            .command_slot    (command_slot_q),
+            .command_data    (command_data_q),
+            .command_rows    (command_rows_q[5*group +: 5]),
+            .partition_rst_n (partition_rst_n[group]),
+            .cmd_valid       (partition_cmd_valid[group]),
+            .cmd_op          (partition_cmd_op[2*group +: 2]),
+            .cmd_slot        (partition_cmd_slot[3*group +: 3]),
+            .cmd_data        (partition_cmd_data[64*group +: 64])
         );
     end
 endgenerate
@@ -339,15 +382,14 @@ asu_merge u_merge (
 // ----------------------------------------------------------------------------
 asu_result_output u_result_output (
     .clk              (clk),
-    .rst_n            (rst_n),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
-    .res_ready        (res_ready),
-    .res_valid        (res_valid),
-    .res_data         (res_data),
-    .res_id           (res_id),
-    .res_last         (res_last),
-    .res_error        (res_error),
+    .res_ready_pin    (res_ready_pin),
+    .res_valid        (res_valid_launch),
+    .res_data         (res_data_launch),
+    .res_id           (res_id_launch),
+    .res_last         (res_last_launch),
+    .res_error        (res_error_launch),
     .request_id       (request_id),
     .request_error    (request_error),
     .row_reserve      (row_reserve),
@@ -365,16 +407,26 @@ asu_result_output u_result_output (
 // ----------------------------------------------------------------------------
 asu_error_merge u_error_merge (
     .clk          (clk),
-    .rst_n        (rst_n),
     .reset_n      (reset_n),
     .report_valid (report_valid_q),
     .report_code  (report_code_q),
     .report_slot  (report_slot_q),
     .open_valid   (open_valid_q),
     .open_slot    (open_slot_q),
-    .err_valid    (err_valid),
-    .err_code     (err_code),
-    .err_slot     (err_slot)
+    .err_valid    (err_valid_launch),
+    .err_code     (err_code_launch),
+    .err_slot     (err_slot_launch)
+);
+
+// ----------------------------------------------------------------------------
+// Partition scan chain ports
+// ----------------------------------------------------------------------------
+asu_scan_pins u_scan_pins (
+    .clk                (clk),
+    .scan_in            (scan_in[39:8]),
+    .partition_scan_in  (partition_scan_in),
+    .partition_scan_out (partition_scan_out),
+    .scan_out           (scan_out[39:8])
 );
 
 endmodule

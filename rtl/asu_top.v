@@ -60,6 +60,8 @@ wire [3:0]    partition_pt_ready;
 wire [3:0]    partition_err_valid;
 wire [15:0]   partition_err_code;
 wire [11:0]   partition_err_slot;
+wire [31:0]   partition_scan_in;
+wire [31:0]   partition_scan_out;
 
 // ------------------------------------------------------------------------
 // Spine
@@ -93,8 +95,8 @@ asu_spine u_spine (
     .err_code             (err_code),
     .err_slot             (err_slot),
     .scan_en              (scan_en),
-    .scan_in              (scan_in[7:0]),
-    .scan_out             (scan_out[7:0]),
+    .scan_in              (scan_in),
+    .scan_out             (scan_out),
     .partition_rst_n      (partition_rst_n),
     .partition_rd_valid   (partition_rd_valid),
     .partition_rd_tag     (partition_rd_tag),
@@ -111,7 +113,9 @@ asu_spine u_spine (
     .partition_pt_ready   (partition_pt_ready),
     .partition_err_valid  (partition_err_valid),
     .partition_err_code   (partition_err_code),
-    .partition_err_slot   (partition_err_slot)
+    .partition_err_slot   (partition_err_slot),
+    .partition_scan_in    (partition_scan_in),
+    .partition_scan_out   (partition_scan_out)
 );
 
 // ------------------------------------------------------------------------
@@ -137,8 +141,8 @@ asu_partition u_partition0 (
     .err_code   (partition_err_code[3:0]),
     .err_slot   (partition_err_slot[2:0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:8]),
-    .scan_out   (scan_out[15:8])
+    .scan_in    (partition_scan_in[7:0]),
+    .scan_out   (partition_scan_out[7:0])
 );
 
 asu_partition u_partition1 (
@@ -161,8 +165,8 @@ asu_partition u_partition1 (
     .err_code   (partition_err_code[7:4]),
     .err_slot   (partition_err_slot[5:3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:16]),
-    .scan_out   (scan_out[23:16])
+    .scan_in    (partition_scan_in[15:8]),
+    .scan_out   (partition_scan_out[15:8])
 );
 
 asu_partition u_partition2 (
@@ -185,8 +189,8 @@ asu_partition u_partition2 (
     .err_code   (partition_err_code[11:8]),
     .err_slot   (partition_err_slot[8:6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:24]),
-    .scan_out   (scan_out[31:24])
+    .scan_in    (partition_scan_in[23:16]),
+    .scan_out   (partition_scan_out[23:16])
 );
 
 asu_partition u_partition3 (
@@ -209,8 +213,8 @@ asu_partition u_partition3 (
     .err_code   (partition_err_code[15:12]),
     .err_slot   (partition_err_slot[11:9]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[39:32]),
-    .scan_out   (scan_out[39:32])
+    .scan_in    (partition_scan_in[31:24]),
+    .scan_out   (partition_scan_out[31:24])
 );
 
 endmodule

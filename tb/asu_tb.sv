@@ -20,7 +20,16 @@ module asu_tb;
   localparam int MAX_POOL      = 8192;
   localparam int MAX_INJECT    = 64;
 
-  localparam int START_RESET   = 8;
+  // reset and result timing of the interface
+  localparam int RESET_CYCLES      = 4;
+  localparam int READY_AFTER_RESET = 4;
+  localparam int RES_READY_LATENCY = 4;
+
+  localparam int START_RESET   = 2 * RESET_CYCLES;
+  localparam int MAX_RESETS    = 8;
+  localparam int TRAFFIC_LIMIT = 4000;
+  localparam int PROBE_LOW     = 6;
+  localparam int PROBE_HIGH    = 7;
   localparam int FIRST_BEAT    = 16;
   localparam int EARLY_DELAY   = 24;
   localparam int HOLD_MARGIN   = 64;
@@ -148,6 +157,7 @@ module asu_tb;
   bit     beats_continue;
   bit     packets_continue;
   bit     overflow_expected;
+  bit     reset_probes;
   string  figure_name;
 
   // reset
@@ -155,9 +165,14 @@ module asu_tb;
   int     reset_length;
   int     reset_count;
   bit     cancel_pending;
-  int     reset_plan     [3];
-  int     reset_header   [4];
-  int     reset_expected [4];
+  int     random_reset;
+  int     reset_header   [MAX_RESETS];
+  int     reset_expected [MAX_RESETS];
+
+  // start state, left uninitialised so that it shows the simulator's random reset
+  logic [31:0] start_probe;
+  int          start_seed;
+  string       start_kind;
 
   // requests
   int          request_count;
@@ -175,6 +190,7 @@ module asu_tb;
   bit          request_noise       [MAX_REQUESTS];
   int          request_after_reset [MAX_REQUESTS];
   bit          request_first_query [MAX_REQUESTS];
+  int          request_reset_packet[MAX_REQUESTS];
   int          request_start       [MAX_REQUESTS];
 
   int  header_cycle    [MAX_REQUESTS];
@@ -355,6 +371,9 @@ module asu_tb;
       request_noise[r]       = control[7];
       request_after_reset[r] = int'(control[15:8]);
       request_first_query[r] = control[16];
+      request_reset_packet[r] = int'(control[23:17]);
+      if (request_reset_packet[r] > 0 && (request_noise[r] || request_early[r]))
+        fail($sformatf("case fault: request %0d has a reset at a packet and noise or an early beat", r));
       request_start[r]       = int'(request_memory[base + 18][31:0]);
     end
 
@@ -401,9 +420,9 @@ module asu_tb;
     beats_continue    = 1'b0;
     packets_continue  = 1'b0;
     overflow_expected = 1'b0;
+    reset_probes      = 1'b0;
     figure_name       = "";
-    for (int k = 0; k < 3; k++)
-      reset_plan[k] = -1;
+    random_reset      = -1;
     case (test_name)
       "workload":          figure_name = "block_cycles";
       "hd64_back_to_back": figure_name = "hd64_block_cycles";
@@ -421,7 +440,9 @@ module asu_tb;
       "reset_length": begin
         ready_mode    = 1;
         ready_percent = 75;
-        reset_plan[0] = 1200 + int'($urandom_range(0, 1500));
+        reset_probes  = 1'b1;
+        reset_length  = RESET_CYCLES;
+        run_start     = ready_cycle();
       end
       default:             fail({"unknown test ", test_name});
     endcase
@@ -581,7 +602,12 @@ module asu_tb;
   // Reset
   // ==========================================================================
   function automatic bit in_reset_window(input int c);
-    return c >= reset_start + 1 && c <= reset_start + reset_length + 4;
+    return c >= reset_start + 1 && c <= reset_start + reset_length + READY_AFTER_RESET;
+  endfunction
+
+  // the first cycle with pkt_ready high after the reset
+  function automatic int ready_cycle();
+    return reset_start + reset_length + 1 + READY_AFTER_RESET;
   endfunction
 
   task automatic start_reset(input int length);
@@ -589,9 +615,9 @@ module asu_tb;
     reset_length = length;
     reset_count++;
     cancel_pending = 1'b1;
-    if (reset_count < 4)
-      reset_expected[reset_count] = reset_start + length + 5;
-    $display("note cycle %0d: reset for %0d cycles", cycle, length);
+    if (reset_count < MAX_RESETS)
+      reset_expected[reset_count] = ready_cycle();
+    $display("note cycle %0d: reset for %0d cycles, %s", cycle, length, traffic_note());
   endtask
 
   task automatic drive_reset();
@@ -608,8 +634,8 @@ module asu_tb;
       if (err_valid)
         fail("err_valid high while in reset");
     end
-    if (cycle == reset_start + reset_length + 5 && !pkt_ready)
-      fail("pkt_ready not high 4 cycles after the first edge with rst_n high");
+    if (cycle == ready_cycle() && !pkt_ready)
+      fail($sformatf("pkt_ready not high %0d cycles after the first edge with rst_n high", READY_AFTER_RESET));
   endtask
 
   // every request open at the edge that samples rst_n low is cleared
@@ -675,9 +701,16 @@ module asu_tb;
   endfunction
 
   function automatic bit packet_gate_open(input int r);
-    if (cycle < run_start + request_start[r])
+    // a request that waits for a reset counts its start from the first cycle pkt_ready allows
+    if (request_after_reset[r] == 0 && cycle < run_start + request_start[r])
       return 1'b0;
-    if (reset_count < request_after_reset[r] || cycle < reset_start + reset_length)
+    // The sender learns of a reset only after the cycle in which rst_n falls, and a request
+    // that waits for that reset goes once it ends.
+    if (reset_count < request_after_reset[r] || cycle > reset_start && cycle < reset_start + reset_length)
+      return 1'b0;
+    if (cycle == reset_start && request_after_reset[r] == reset_count)
+      return 1'b0;
+    if (request_after_reset[r] > 0 && cycle < reset_expected[request_after_reset[r]] + request_start[r])
       return 1'b0;
     if (request_reopen_gate[r] && !old_beats_done(request_slot[r]))
       return 1'b0;
@@ -729,7 +762,7 @@ module asu_tb;
     end else begin
       open_window(s, OPEN_MARGIN);
     end
-    if (reset_count < 4 && reset_header[reset_count] < 0 && cycle >= reset_start + reset_length)
+    if (reset_count < MAX_RESETS && reset_header[reset_count] < 0 && cycle >= reset_start + reset_length)
       reset_header[reset_count] = cycle;
     if (request_early[r] && newest_blocker >= 0)
       fail($sformatf("case fault: request %0d with an early beat waits for slot %0d", r, s));
@@ -1003,11 +1036,30 @@ module asu_tb;
     busy = 1'b0;
   endtask
 
+  // Every bank group sends a stray beat in each cycle with rst_n low, for a slot that no later
+  // beat reaches, so that any report of them is unowed. The beat of the first cycle with rst_n
+  // high is for another slot and owes a stray report.
+  task automatic probe_beat(input int g);
+    logic [7:0] tag;
+    if (!rst_n) begin
+      tag = {1'b0, 3'(PROBE_LOW), 1'b0, 3'(cycle)};
+      send_beat(g, tag, 256'd0, 1'b0);
+    end else begin
+      tag = {1'b0, 3'(PROBE_HIGH), 1'b0, 3'd0};
+      send_beat(g, tag, 256'd0, 1'b0);
+      stray_beat(tag);
+    end
+  endtask
+
   task automatic drive_beats(input int g);
     logic [63:0] entry;
     bit          busy;
     rd_valid[g] = 1'b0;
     busy = 1'b0;
+    if (reset_probes && cycle >= reset_start && cycle <= reset_start + reset_length) begin
+      probe_beat(g);
+      return;
+    end
     for (int attempt = 0; attempt < 8 && !busy && !group_done[g]; attempt++) begin
       entry = order_word(g, order_index[g]);
       case (int'(entry[63:60]))
@@ -1055,8 +1107,8 @@ module asu_tb;
     if (!res_valid)
       return;
     last_activity = cycle;
-    if (!ready_history[(cycle - 2) & 7])
-      fail("res_valid without res_ready two cycles earlier");
+    if (!ready_history[(cycle - RES_READY_LATENCY) & 7])
+      fail($sformatf("res_valid without res_ready %0d cycles earlier", RES_READY_LATENCY));
     r = find_request(int'(res_id));
     if (r < 0) begin
       fail($sformatf("row with unknown res_id %0d", res_id));
@@ -1134,30 +1186,78 @@ module asu_tb;
   // Scenarios
   // ==========================================================================
   task automatic run_scenario();
+    // a reset that starts in the cycle of a packet transfer that the case marks
+    if (packet_reset_due())
+      start_reset(RESET_CYCLES);
+
     case (test_name)
       // reset mid-request in the key phase so that an old beat falls in the first cycle with rst_n high
       "reset_reopen":
         if (reset_count == 0 && beats_sent[0] == 151 && last_beat[0] == cycle - 1)
-          start_reset(5);
+          start_reset(RESET_CYCLES + 1);
 
       // reset right after the sixth query packet
       "framing":
         if (reset_count == 0 && packets_sent[0] == 7)
-          start_reset(4);
+          start_reset(RESET_CYCLES);
 
-      // minimum-length resets at random points of the traffic
+      // first reset with packets, read beats and result rows in flight, the last at a random point
       "reset_length": begin
-        if (reset_count == 0 && cycle == run_start + reset_plan[0])
-          start_reset(4);
-        if (reset_count >= 1 && reset_count < 3 && reset_plan[reset_count] < 0
-            && first_beat_of(first_request_after(reset_count)) >= 0)
-          reset_plan[reset_count] = cycle + 200 + int'($urandom_range(0, 1200));
-        if (reset_count >= 1 && reset_count < 3 && cycle == reset_plan[reset_count])
-          start_reset(4);
+        if (reset_count == 0 && traffic_in_flight())
+          start_reset(RESET_CYCLES);
+        if (reset_count == 0 && cycle == run_start + TRAFFIC_LIMIT) begin
+          fail("no cycle with packets, read beats and result rows in flight for the first reset");
+          start_reset(RESET_CYCLES);
+        end
+        if (reset_count == 3 && random_reset < 0 && first_beat_of(first_request_after(3)) >= 0)
+          random_reset = cycle + 200 + int'($urandom_range(0, 1200));
+        if (reset_count == 3 && cycle == random_reset)
+          start_reset(RESET_CYCLES);
       end
       default: ;
     endcase
   endtask
+
+  // the packet of this cycle is transferred, and the case asks for a reset at it
+  function automatic bit packet_reset_due();
+    int r;
+    if (packet_request >= request_count || cycle < reset_start + reset_length)
+      return 1'b0;
+    r = packet_request;
+    return request_reset_packet[r] == packet_index + 1 && pkt_ready && (packet_index > 0 || packet_gate_open(r));
+  endfunction
+
+  // a result row at the pins with another permitted behind it, a header held for a busy slot
+  // with the sender inside a request, and a read beat in the block's input registers
+  function automatic bit traffic_in_flight();
+    return rows_in_flight() && newest_blocker >= 0 && packet_index > 0 && beats_in_flight() > 0;
+  endfunction
+
+  function automatic bit rows_in_flight();
+    return res_valid && streaming_request >= 0 && ready_history[(cycle - 1) & 7];
+  endfunction
+
+  function automatic int beats_in_flight();
+    int count;
+    count = 0;
+    for (int g = 0; g < 4; g++)
+      if (last_beat[g] >= cycle - 2)
+        count++;
+    return count;
+  endfunction
+
+  function automatic string traffic_note();
+    string rows;
+    string header;
+    int    last;
+    rows   = rows_in_flight() ? "rows in flight" : "no rows in flight";
+    header = newest_blocker >= 0 ? "a header held" : "no header held";
+    last   = -1000;
+    for (int g = 0; g < 4; g++)
+      last = maximum(last, last_beat[g]);
+    return $sformatf("%s, %s, sender at packet %0d of a request, last read beat %0d cycles before",
+                     rows, header, packet_index, cycle - last);
+  endfunction
 
   function automatic int first_request_after(input int count);
     for (int r = 0; r < request_count; r++)
@@ -1210,7 +1310,7 @@ module asu_tb;
 
     // an access in the first cycle after every reset
     if (test_name == "reset_reopen" || test_name == "reset_length")
-      for (int k = 1; k <= reset_count && k < 4; k++)
+      for (int k = 1; k <= reset_count && k < MAX_RESETS; k++)
         if (reset_header[k] != reset_expected[k])
           fail($sformatf("no header transferred in the first cycle after reset %0d (%0d, expected %0d)",
                          k, reset_header[k], reset_expected[k]));
@@ -1282,7 +1382,7 @@ module asu_tb;
   // its value for the cycle and is taken at the next rising edge.
   task automatic step();
     cycle++;
-    if (in_reset_window(cycle) || cycle == reset_start + reset_length + 5)
+    if (in_reset_window(cycle) || cycle == ready_cycle())
       check_reset_outputs();
     if (!in_reset_window(cycle)) begin
       collect_rows();
@@ -1345,7 +1445,7 @@ module asu_tb;
     reset_length      = START_RESET;
     reset_count       = 0;
     cancel_pending    = 1'b0;
-    run_start         = START_RESET + 5;
+    run_start         = ready_cycle();
     packet_request    = 0;
     packet_index      = 0;
     noise_left        = 0;
@@ -1365,7 +1465,7 @@ module asu_tb;
     inject_count      = 0;
     for (int i = 0; i < 8; i++)
       ready_history[i] = 1'b0;
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < MAX_RESETS; i++) begin
       reset_header[i]   = -1;
       reset_expected[i] = -1;
     end
@@ -1439,6 +1539,18 @@ module asu_tb;
     configure_test();
     $display("note run %s from %s, %0d requests, %0d value lanes, watchdog %0d cycles",
              test_name, case_dir, request_count, LANES, watchdog_limit);
+
+    // the start state follows +verilator+rand+reset and +verilator+seed, and this word shows which
+    if (!$value$plusargs("verilator+seed+%d", start_seed))
+      start_seed = 0;
+    if (start_probe == 32'd0)
+      start_kind = "zeros";
+    else if (start_probe == 32'hFFFF_FFFF)
+      start_kind = "ones";
+    else
+      start_kind = "random";
+    $display("note start state %s, +verilator+seed+%0d, first reset %0d cycles",
+             start_kind, start_seed, reset_length);
   end
 
 endmodule

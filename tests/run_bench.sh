@@ -2,25 +2,47 @@
 # ============================================================================
 # run_bench.sh : build the top-level testbench and run every run
 # ============================================================================
-# Usage: tests/run_bench.sh [--lanes N] [--cases DIR] [RUN ...]
+# Usage: tests/run_bench.sh [--lanes N] [--cases DIR] [--seed N] [RUN ...]
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-all_runs=(workload hd64_back_to_back offset errors reset_reopen padding error_merge basic
-          framing backpressure reset_length)
-
 lanes=""
 cases="tests/cases"
+seed=""
 runs=()
 while [ $# -gt 0 ]; do
     case "$1" in
         --lanes) lanes="$2"; shift 2 ;;
         --cases) cases="$2"; shift 2 ;;
+        --seed)  seed="$2"; shift 2 ;;
         -*) echo "unknown option $1"; exit 2 ;;
         *) runs+=("$1"); shift ;;
     esac
 done
+
+# ----------------------------------------------------------------------------
+# Runs and seed
+# ----------------------------------------------------------------------------
+# The runs and their plusargs come from designs/asu_top.json, as sign-off runs
+# them. One seed sets the start state and the bench's own random choices.
+declare -A run_args=()
+all_runs=(workload hd64_back_to_back offset errors reset_reopen padding error_merge basic
+          framing backpressure reset_length)
+if [ -f designs/asu_top.json ]; then
+    all_runs=()
+    while read -r name arguments; do
+        all_runs+=("$name")
+        run_args[$name]="$arguments"
+    done < <(python3 -c '
+import json
+design = json.load(open("designs/asu_top.json"))
+for entry in design["bench"]["plusargs"]:
+    words = entry.split()
+    print(words[0].split("=", 1)[1], " ".join(words[1:]))')
+fi
 [ ${#runs[@]} -gt 0 ] || runs=("${all_runs[@]}")
+[ -n "$seed" ] || seed=$(( $(od -An -N4 -tu4 /dev/urandom) % 2147483646 + 1 ))
+echo "seed $seed"
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -65,7 +87,9 @@ failed=0
 for run in "${runs[@]}"; do
     log="$build/run.$run.log"
     start=$(date +%s.%N)
-    "$build/obj/bench" +test="$run" +cases="$cases" +period_ns=1 > "$log" 2>&1
+    # shellcheck disable=SC2086
+    "$build/obj/bench" +verilator+seed+"$seed" +test="$run" ${run_args[$run]:-} +cases="$cases" +period_ns=1 \
+        > "$log" 2>&1
     status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     verdict=$(grep -v '^- \|^FIGURE \|^note ' "$log" | sed '/^\s*$/d' | tail -n 1)

@@ -17,9 +17,9 @@ MACRO_LIB        = $(PLATFORM_DIR)/lib/NLDM
 export SYNTH_HDL_FRONTEND   = slang
 # The spine's own files stay out, so that a spine change leaves the
 # partition's synthesis as it is.
-SPINE_FILES = asu_top.v asu_spine.v asu_command_pins.v asu_packet_parser.v asu_slot_table.v \
-              asu_skid_buffer.v asu_merge.v asu_result_output.v asu_error_merge.v \
-              asu_fp_div.v asu_fp_to_bf16.v
+SPINE_FILES = asu_top.v asu_spine.v asu_notch_pins.v asu_scan_pins.v asu_command_pins.v \
+              asu_packet_parser.v asu_slot_table.v asu_skid_buffer.v asu_merge.v \
+              asu_result_output.v asu_error_merge.v asu_fp_div.v asu_fp_to_bf16.v
 export VERILOG_FILES        = $(filter-out $(addprefix rtl/,$(SPINE_FILES)),$(sort $(wildcard rtl/*.v)))
 export VERILOG_INCLUDE_DIRS = rtl
 export VERILOG_DEFINES      = -DASU_VALUE_LANES=$(ASU_VALUE_LANES)

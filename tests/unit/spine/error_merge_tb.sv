@@ -30,10 +30,9 @@ wire         err_valid;
 wire  [3:0]  err_code;
 wire  [2:0]  err_slot;
 
-// the error merge takes one reset, the spine's registered one
+// the bench's rst_n stands for the spine's reset_n
 asu_error_merge dut (
     .clk          (clk),
-    .rst_n        (rst_n),
     .reset_n      (rst_n),
     .report_valid (report_valid),
     .report_code  (report_code),

@@ -215,6 +215,7 @@ def main():
     write(os.path.join(arguments.out, "pressure.hex"), random_records(rng, 12, 3, 1, 40, 0.0))
     write(os.path.join(arguments.out, "order.hex"), order_records(rng))
     write(os.path.join(arguments.out, "framing.hex"), random_records(rng, 12, 4, 5, 200, 0.0))
+    write(os.path.join(arguments.out, "stall.hex"), random_records(rng, 16, 8, 5, 40, 0.0))
 
 
 if __name__ == "__main__":

@@ -12,9 +12,9 @@ vectors=$work/vectors
 jobs=${NUM_CORES:-4}
 mkdir -p "$work"
 
-spine_files="asu_spine.v asu_command_pins.v asu_packet_parser.v asu_slot_table.v asu_skid_buffer.v asu_merge.v
-             asu_result_output.v asu_error_merge.v asu_fp_add.v asu_fp_mul.v asu_fp_exp.v
-             asu_fp_div.v asu_fp_greater.v asu_fp_to_bf16.v"
+spine_files="asu_spine.v asu_notch_pins.v asu_scan_pins.v asu_command_pins.v asu_packet_parser.v asu_slot_table.v
+             asu_skid_buffer.v asu_merge.v asu_result_output.v asu_error_merge.v asu_fp_add.v asu_fp_mul.v
+             asu_fp_exp.v asu_fp_div.v asu_fp_greater.v asu_fp_to_bf16.v"
 sources=()
 for file in $spine_files; do
     sources+=("$rtl/$file")
@@ -37,6 +37,8 @@ build() {
 
 build spine_tb "${sources[@]}" "$root/tests/unit/spine/spine_tb.sv" || { echo "spine_tb build failed, see $work/spine_tb.build.log"; exit 1; }
 build error_merge_tb "$rtl/asu_error_merge.v" "$root/tests/unit/spine/error_merge_tb.sv" || { echo "error_merge_tb build failed, see $work/error_merge_tb.build.log"; exit 1; }
+build packet_parser_tb "$rtl/asu_packet_parser.v" "$rtl/asu_clock_gate.v" "$root/tests/models/ICGx1_ASAP7_75t_R.v" \
+    "$root/tests/unit/spine/packet_parser_tb.sv" || { echo "packet_parser_tb build failed, see $work/packet_parser_tb.build.log"; exit 1; }
 
 # four-state run in Icarus, every register starting unknown
 mkdir -p "$work/spine_xcheck_tb"
@@ -54,12 +56,21 @@ runs=(
     "spine_tb merge_random   +vectors=$vectors/merge +ready_percent=60 +gap_percent=30 +valid_percent=70 +seed=2"
     "spine_tb busy_wait      +vectors=$vectors/busy +ready_percent=80 +valid_percent=90 +seed=3"
     "spine_tb pressure       +vectors=$vectors/pressure +ready_percent=15 +expect_full +seed=4"
-    "spine_tb slow_sender    +vectors=$vectors/pressure +valid_percent=20 +expect_stall +seed=11"
+    "spine_tb slow_sender    +vectors=$vectors/stall +valid_percent=20 +expect_stall +seed=11"
+    "spine_tb full_rate      +vectors=$vectors/order +full_rate +seed=12"
+    "spine_tb queue_held     +vectors=$vectors/busy +min_queue_peak=4 +ready_percent=80 +seed=13"
+    "spine_tb ready_pulse    +vectors=$vectors/merge +ready_period=16 +gap_percent=20 +seed=14"
+    "spine_tb boundary       +vectors=$vectors/busy +ready_period=16 +boundary +seed=17"
     "spine_tb drain_order    +vectors=$vectors/order +ready_percent=90 +seed=5"
     "spine_tb framing        +vectors=$vectors/framing +framing +seed=6"
     "spine_tb resets         +vectors=$vectors/merge +resets=8 +ready_percent=70 +gap_percent=20 +seed=7"
     "spine_tb busy_resets    +vectors=$vectors/busy +resets=6 +ready_percent=50 +seed=9"
+    "spine_tb min_reset      +vectors=$vectors/merge +resets=8 +reset_cycles=4 +ready_percent=70 +gap_percent=20 +verilator+rand+reset+2 +verilator+seed+15 +seed=15"
+    "spine_tb busy_min       +vectors=$vectors/busy +resets=6 +reset_cycles=4 +ready_percent=50 +verilator+rand+reset+2 +verilator+seed+16 +seed=16"
     "spine_tb errors         +vectors=$vectors/busy +errors +seed=8"
+    "packet_parser_tb full_grant +requests=200 +busy_cycles=40 +seed=1"
+    "packet_parser_tb low_grant  +requests=200 +grant_percent=30 +min_queue_peak=6 +seed=2"
+    "packet_parser_tb busy_slots +requests=100 +slot_span=2 +busy_cycles=200 +grant_percent=70 +valid_percent=60 +seed=3"
     "error_merge_tb overflow +report_percent=60 +open_percent=20 +expect_overflow +seed=2"
     "error_merge_tb sparse   +report_percent=5 +open_percent=1 +slot_span=2 +seed=3"
     "error_merge_tb dense    +report_percent=30 +open_percent=3 +slot_span=3 +seed=4"
@@ -75,7 +86,7 @@ for run in "${runs[@]}"; do
     timeout 120 "$work/$top/$top" $arguments > "$log" 2>&1
     status=$?
     last=$(grep -v -e '^- ' -e 'finish called' "$log" | tail -n 1)
-    summary=$(grep -E '^(spine_tb|error_merge_tb):' "$log" | tail -n 1)
+    summary=$(grep -E '^(spine_tb|error_merge_tb|packet_parser_tb):' "$log" | tail -n 1)
     if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ]; then
         passed=$((passed + 1))
         printf "PASS %-16s %-12s %s\n" "$top" "$name" "$summary"

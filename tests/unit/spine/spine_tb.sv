@@ -37,6 +37,11 @@ bit    framing;
 bit    expect_full;
 bit    inject_errors;
 bit    expect_stall;
+bit    full_rate;
+bit    boundary;
+int    min_queue_peak;
+int    ready_period;
+int    reset_cycles;
 bit    trace;
 
 // ----------------------------------------------------------------------------
@@ -62,7 +67,8 @@ logic          res_ready;
 wire           err_valid;
 wire  [3:0]    err_code;
 wire  [2:0]    err_slot;
-wire  [7:0]    scan_out;
+logic [39:0]   scan_in;
+wire  [39:0]   scan_out;
 
 wire  [3:0]    partition_rst_n;
 wire  [3:0]    partition_rd_valid;
@@ -81,6 +87,8 @@ wire  [3:0]    partition_pt_ready;
 logic [3:0]    partition_err_valid;
 logic [15:0]   partition_err_code;
 logic [11:0]   partition_err_slot;
+wire  [31:0]   partition_scan_in;
+logic [31:0]   partition_scan_out;
 
 asu_spine dut (
     .clk                  (clk),
@@ -111,7 +119,7 @@ asu_spine dut (
     .err_code             (err_code),
     .err_slot             (err_slot),
     .scan_en              (1'b0),
-    .scan_in              (8'd0),
+    .scan_in              (scan_in),
     .scan_out             (scan_out),
     .partition_rst_n      (partition_rst_n),
     .partition_rd_valid   (partition_rd_valid),
@@ -129,7 +137,9 @@ asu_spine dut (
     .partition_pt_ready   (partition_pt_ready),
     .partition_err_valid  (partition_err_valid),
     .partition_err_code   (partition_err_code),
-    .partition_err_slot   (partition_err_slot)
+    .partition_err_slot   (partition_err_slot),
+    .partition_scan_in    (partition_scan_in),
+    .partition_scan_out   (partition_scan_out)
 );
 
 // ----------------------------------------------------------------------------
@@ -241,9 +251,16 @@ int     resets_done;
 // packets
 int     packet_next;
 int     waiting_headers;
-longint wait_check_edge [0:MAX_PACKETS-1];
-int     wait_check_slot [0:MAX_PACKETS-1];
+longint wait_check_edge   [0:MAX_PACKETS-1];
+int     wait_check_slot   [0:MAX_PACKETS-1];
+int     wait_check_record [0:MAX_PACKETS-1];
+int     wait_check_state  [0:MAX_PACKETS-1];   // 0 undecided, 1 must be low, 2 must be high
 int     wait_check_total;
+int     held_checked;
+int     free_counted;
+int     free_checked;
+longint boundary_edge;
+int     boundary_slot;
 
 // commands expected at each partition
 typedef struct {
@@ -278,6 +295,19 @@ logic [1023:0] history_data  [8];
 logic          history_reset [8];
 logic          history_ready [8];
 
+// values sampled at each edge, by the cycle that ends there modulo 8
+logic          seen_rst_n      [8];
+logic          seen_pkt_valid  [8];
+logic          seen_pkt_first  [8];
+logic [63:0]   seen_pkt_data   [8];
+logic          seen_res_ready  [8];
+logic          seen_pkt_ready  [8];
+logic [39:0]   seen_scan_in    [8];
+logic [31:0]   seen_scan_out   [8];
+logic          seen_ready_launch [8];
+logic [138:0]  seen_res_launch [8];
+logic [7:0]    seen_err_launch [8];
+
 // partition models
 bit          model_reset  [4];
 bit          model_cmd_valid [4];
@@ -298,7 +328,14 @@ longint      model_last_launch [4];
 
 // error reports expected on err, in order
 logic [6:0]  expected_reports [$];
+longint      expected_report_edge [$];
 int          buffer_peak;
+int          queue_peak;
+
+// pkt_ready at full rate, from the first transfer to the last
+longint      first_transfer_edge;
+longint      last_transfer_edge;
+int          ready_low_cycles;
 
 // ----------------------------------------------------------------------------
 // Reset of the bench's view
@@ -346,6 +383,14 @@ initial begin
     expect_full   = $test$plusargs("expect_full");
     inject_errors = $test$plusargs("errors");
     expect_stall  = $test$plusargs("expect_stall");
+    full_rate     = $test$plusargs("full_rate");
+    boundary      = $test$plusargs("boundary");
+    if (!$value$plusargs("min_queue_peak=%d", min_queue_peak))
+        min_queue_peak = 0;
+    if (!$value$plusargs("ready_period=%d", ready_period))
+        ready_period = 0;
+    if (!$value$plusargs("reset_cycles=%d", reset_cycles))
+        reset_cycles = 0;
     trace         = $test$plusargs("trace");
     void'($urandom(seed));
 
@@ -372,10 +417,20 @@ initial begin
     longest_processing = 0;
     resets_done     = 0;
     buffer_peak     = 0;
+    queue_peak      = 0;
+    held_checked    = 0;
+    free_counted    = 0;
+    free_checked    = 0;
+    boundary_edge   = -1;
+    boundary_slot   = -1;
+    first_transfer_edge = -1;
+    ready_low_cycles    = 0;
     next_reset_edge = (reset_count > 0) ? 400 + ($urandom % 1500) : -1;
 
+    // rst_n is low from time 0, so the first reset is one cycle longer than
+    // reset_remaining
     rst_n                = 1'b0;
-    reset_remaining      = 6;
+    reset_remaining      = (reset_cycles > 0) ? reset_cycles - 1 : 6;
     reset_sampled_low    = 1'b0;
     in_reset_window      = 1'b1;
     reset_low_edge       = -1;
@@ -395,6 +450,8 @@ initial begin
     partition_err_valid  = 4'd0;
     partition_err_code   = 16'd0;
     partition_err_slot   = 12'd0;
+    scan_in              = 40'd0;
+    partition_scan_out   = 32'd0;
     for (int group = 0; group < 4; group++) begin
         model_reset[group]     = 1'b0;
         model_stream[group]    = 1'b0;
@@ -430,6 +487,19 @@ always @(posedge clk) begin
     now = now + 1;
     cycle_before = now - 1;
 
+    seen_rst_n[cycle_before % 8]        = rst_n;
+    seen_pkt_valid[cycle_before % 8]    = pkt_valid;
+    seen_pkt_first[cycle_before % 8]    = pkt_first;
+    seen_pkt_data[cycle_before % 8]     = pkt_data;
+    seen_res_ready[cycle_before % 8]    = res_ready;
+    seen_pkt_ready[cycle_before % 8]    = pkt_ready;
+    seen_scan_in[cycle_before % 8]      = scan_in;
+    seen_scan_out[cycle_before % 8]     = partition_scan_out;
+    seen_ready_launch[cycle_before % 8] = dut.pkt_ready_launch;
+    seen_res_launch[cycle_before % 8]   = {dut.res_valid_launch, dut.res_last_launch, dut.res_error_launch,
+                                           dut.res_id_launch, dut.res_data_launch};
+    seen_err_launch[cycle_before % 8]   = {dut.err_valid_launch, dut.err_code_launch, dut.err_slot_launch};
+
     // ------------------------------------------------------------------------
     // Reset timing
     // ------------------------------------------------------------------------
@@ -464,22 +534,74 @@ always @(posedge clk) begin
     end
 
     // ------------------------------------------------------------------------
-    // Read data and reset pass-through, two registers deep
+    // Read data and reset, two registers deep
     // ------------------------------------------------------------------------
+    // Valid, tag and data of every cycle pass the same two stages with no
+    // clear, and the partition's reset keeps the pin cycle's rst_n, so its
+    // input register drops exactly the beats of cycles with rst_n low.
     if (now > 4) begin
         if (partition_rst_n !== {4{history_reset[(now - 3) % 8]}})
             fail("partition_rst_n is not rst_n two cycles late");
-        if (partition_rd_valid !== (history_valid[(now - 3) % 8] & {4{history_reset[(now - 3) % 8]}}))
+        if (dut.reset_n !== history_reset[(now - 3) % 8])
+            fail("spine reset is not rst_n two cycles late");
+        if (partition_rd_valid !== history_valid[(now - 3) % 8])
             fail("partition_rd_valid differs from the pins");
-        for (group = 0; group < 4; group++) begin
-            if (history_valid[(now - 3) % 8][group] && history_reset[(now - 3) % 8]) begin
-                if (partition_rd_tag[8*group +: 8] !== history_tag[(now - 3) % 8][8*group +: 8])
-                    fail("partition_rd_tag differs from the pins");
-                if (partition_rd_data[256*group +: 256] !== history_data[(now - 3) % 8][256*group +: 256])
-                    fail("partition_rd_data differs from the pins");
-            end
-        end
+        if (partition_rd_tag !== history_tag[(now - 3) % 8])
+            fail("partition_rd_tag differs from the pins");
+        if (partition_rd_data !== history_data[(now - 3) % 8])
+            fail("partition_rd_data differs from the pins");
+        if ((partition_rd_valid & partition_rst_n) !== (history_valid[(now - 3) % 8] & {4{history_reset[(now - 3) % 8]}}))
+            fail("a partition takes a beat from a cycle with rst_n low");
     end
+
+    // ------------------------------------------------------------------------
+    // Notch crossing, pin register then capture register
+    // ------------------------------------------------------------------------
+    if (now > 5) begin
+        if ({dut.u_notch_pins.rst_n_pin, dut.u_notch_pins.pkt_valid_pin, dut.u_notch_pins.pkt_first_pin,
+             dut.u_notch_pins.pkt_data_pin, dut.u_notch_pins.res_ready_pin}
+            !== {seen_rst_n[(now - 2) % 8], seen_pkt_valid[(now - 2) % 8], seen_pkt_first[(now - 2) % 8],
+                 seen_pkt_data[(now - 2) % 8], seen_res_ready[(now - 2) % 8]})
+            fail("hub input pin registers are not the ports one cycle late");
+        if ({dut.u_packet_parser.pkt_valid_capture, dut.u_packet_parser.pkt_first_capture,
+             dut.u_packet_parser.pkt_data_capture, dut.u_result_output.res_ready_q}
+            !== {seen_pkt_valid[(now - 3) % 8], seen_pkt_first[(now - 3) % 8],
+                 seen_pkt_data[(now - 3) % 8], seen_res_ready[(now - 3) % 8]})
+            fail("spine capture registers are not the ports two cycles late");
+        if (dut.u_packet_parser.ready_shown !== seen_pkt_ready[(now - 3) % 8])
+            fail("the parser's copy of pkt_ready differs from the pkt_ready at the pins");
+        if (pkt_ready !== (seen_ready_launch[(now - 2) % 8] & seen_rst_n[(now - 2) % 8]))
+            fail("pkt_ready is not its launch register one cycle late");
+        if ({res_valid, res_last, res_error, res_id, res_data}
+            !== (seen_res_launch[(now - 2) % 8] & {seen_rst_n[(now - 2) % 8], {138{1'b1}}}))
+            fail("res is not its launch registers one cycle late");
+        if ({err_valid, err_code, err_slot} !== (seen_err_launch[(now - 2) % 8] & {seen_rst_n[(now - 2) % 8], {7{1'b1}}}))
+            fail("err is not its launch registers one cycle late");
+    end
+
+    // ------------------------------------------------------------------------
+    // Partition scan chain port registers
+    // ------------------------------------------------------------------------
+    if (now > 3) begin
+        if (partition_scan_in !== seen_scan_in[(now - 2) % 8][39:8])
+            fail("partition scan_in is not scan_in[39:8] one cycle late");
+        if (scan_out[39:8] !== seen_scan_out[(now - 2) % 8])
+            fail("scan_out[39:8] is not the partition scan_out one cycle late");
+        if (scan_out[7:0] !== 8'd0)
+            fail("scan_out[7:0] driven in the RTL");
+    end
+
+    // ------------------------------------------------------------------------
+    // pkt_ready at full rate and queue depth
+    // ------------------------------------------------------------------------
+    if (pkt_valid && pkt_ready && (first_transfer_edge < 0) && (packet_next < packet_total))
+        first_transfer_edge = now;
+    if (pkt_valid && pkt_ready && (packet_next < packet_total))
+        last_transfer_edge = now;
+    if (full_rate && (first_transfer_edge >= 0) && (packet_next < packet_total) && !pkt_ready)
+        ready_low_cycles = ready_low_cycles + 1;
+    if (!in_reset_window && (dut.u_packet_parser.queue_count > queue_peak))
+        queue_peak = dut.u_packet_parser.queue_count;
 
     // ------------------------------------------------------------------------
     // Packets
@@ -497,10 +619,33 @@ always @(posedge clk) begin
         packet_next = packet_next + 1;
     end
 
+    // A header transferred at edge t waits if the slot's last row was not on
+    // res by cycle t + 1, which the bench knows before the rows of edge t + 3
+    // are collected. pkt_ready must then be low in cycle t + 3. A header that
+    // does not wait counts for the processing time when it is alone, and in
+    // the boundary run, where the sender holds nothing else back, pkt_ready
+    // must stay high in cycle t + 3.
     for (int check = 0; check < wait_check_total; check++) begin
-        if ((wait_check_edge[check] == now) && (slot_pending[wait_check_slot[check]].size() != 0)) begin
-            if (pkt_ready)
-                fail("pkt_ready still high four cycles after a header for a busy slot");
+        if (wait_check_edge[check] == now) begin
+            if (wait_check_state[check] == 1) begin
+                held_checked = held_checked + 1;
+                if (pkt_ready)
+                    fail("pkt_ready high four cycles after a header for a busy slot");
+            end else if (wait_check_state[check] == 2) begin
+                free_checked = free_checked + 1;
+                if (!pkt_ready)
+                    fail("pkt_ready low four cycles after a header for a slot already free");
+            end else if (is_pending(wait_check_slot[check], wait_check_record[check])) begin
+                wait_check_state[check] = 1;
+                wait_check_edge[check]  = now + 1;
+            end else if (waiting_headers == 1) begin
+                free_counted = free_counted + 1;
+                count_processing(wait_check_record[check]);
+                if (boundary) begin
+                    wait_check_state[check] = 2;
+                    wait_check_edge[check]  = now + 1;
+                end
+            end
         end
     end
 
@@ -512,20 +657,24 @@ always @(posedge clk) begin
     // ------------------------------------------------------------------------
     // Results
     // ------------------------------------------------------------------------
-    if (res_valid) begin
-        if (!history_ready[(now - 3) % 8])
-            fail("res_valid without res_ready two cycles before");
+    // the outputs before the first edge are the registers' start values
+    if (res_valid && (now > 1)) begin
+        if (!history_ready[(now - 5) % 8])
+            fail("res_valid without res_ready four cycles before");
         check_row();
     end
 
-    if (err_valid) begin
+    if (err_valid && (now > 1)) begin
         if (expected_reports.size() == 0) begin
             fail($sformatf("unexpected error report slot %0d code %b", err_slot, err_code));
         end else begin
             if ({err_code, err_slot} !== expected_reports[0])
                 fail($sformatf("error report slot %0d code %b, expected slot %0d code %b",
                                err_slot, err_code, expected_reports[0][2:0], expected_reports[0][6:3]));
+            if ((expected_report_edge[0] >= 0) && (now != expected_report_edge[0]))
+                fail($sformatf("error report on the pins in cycle %0d, expected %0d", now - 1, expected_report_edge[0] - 1));
             void'(expected_reports.pop_front());
+            void'(expected_report_edge.pop_front());
         end
     end
 
@@ -562,10 +711,18 @@ always @(posedge clk) begin
         end
         if (expect_full && (buffer_peak != 4))
             fail($sformatf("partial buffer peak %0d, the test must reach 4", buffer_peak));
-        if (expect_stall && (longest_processing < 5))
+        if (expect_stall && (longest_processing < 6))
             fail("no packet met a drain command in its cycle");
-        $display("spine_tb: %0d rows, %0d resets, buffer peak %0d, longest processing %0d, %0d edges",
-                 rows_seen, resets_done, buffer_peak, longest_processing, now);
+        if (full_rate && ((first_transfer_edge < 0) || (ready_low_cycles != 0)))
+            fail($sformatf("pkt_ready low in %0d cycles at full packet rate", ready_low_cycles));
+        if (queue_peak < min_queue_peak)
+            fail($sformatf("packet queue peak %0d, the test must reach %0d", queue_peak, min_queue_peak));
+        if (full_rate)
+            $display("spine_tb: %0d packets in %0d cycles", packet_total, last_transfer_edge - first_transfer_edge + 1);
+        $display("spine_tb: %0d waiting headers checked, %0d freed within three cycles, %0d of them checked",
+                 held_checked, free_counted, free_checked);
+        $display("spine_tb: %0d rows, %0d resets, buffer peak %0d, queue peak %0d, longest processing %0d, %0d edges",
+                 rows_seen, resets_done, buffer_peak, queue_peak, longest_processing, now);
         if (failures == 0)
             $display("BENCH PASS");
         else
@@ -596,9 +753,11 @@ task automatic accept_packet(input int index);
         if (slot_owner[packet_slot] >= 0) begin
             slot_pending[packet_slot].push_back(which);
             waiting_headers                   = waiting_headers + 1;
-            wait_check_edge[wait_check_total] = now + 5;
-            wait_check_slot[wait_check_total] = packet_slot;
-            wait_check_total                  = wait_check_total + 1;
+            wait_check_edge[wait_check_total]   = now + 3;
+            wait_check_slot[wait_check_total]   = packet_slot;
+            wait_check_record[wait_check_total] = which;
+            wait_check_state[wait_check_total]  = 0;
+            wait_check_total                    = wait_check_total + 1;
         end else begin
             slot_owner[packet_slot] = which;
         end
@@ -620,6 +779,36 @@ task automatic accept_packet(input int index);
         command.record        = which;
         for (int target = 0; target < 4; target++) begin
             expected_commands[target].push_back(command);
+        end
+    end
+endtask
+
+// ----------------------------------------------------------------------------
+// Waiting headers
+// ----------------------------------------------------------------------------
+function automatic bit held_back(input int index);
+    int which;
+    which = packet_record[index];
+    if (!packet_first[index] || (which < 0))
+        return 1'b0;
+    if (slot_owner[slot_of(which)] < 0)
+        return 1'b0;
+    return !((now == boundary_edge) && (slot_of(which) == boundary_slot));
+endfunction
+
+function automatic bit is_pending(input int pending_slot, input int which);
+    for (int index = 0; index < slot_pending[pending_slot].size(); index++) begin
+        if (slot_pending[pending_slot][index] == which)
+            return 1'b1;
+    end
+    return 1'b0;
+endfunction
+
+task automatic count_processing(input int which);
+    for (int target = 0; target < 4; target++) begin
+        for (int index = 0; index < expected_commands[target].size(); index++) begin
+            if ((expected_commands[target][index].record == which) && (expected_commands[target][index].op == 2'd0))
+                expected_commands[target][index].exempt = 1'b0;
         end
     end
 endtask
@@ -755,7 +944,7 @@ task automatic check_command(input int target);
     if ((op !== expected.op) || (command_slot !== expected.slot) || (data !== expected.data))
         fail($sformatf("partition %0d: command op %0d slot %0d data %h, expected op %0d slot %0d data %h",
                        target, op, command_slot, data, expected.op, expected.slot, expected.data));
-    if (!expected.exempt && (now - expected.transfer_edge > 8))
+    if (!expected.exempt && (now - expected.transfer_edge > 11))
         fail($sformatf("partition %0d: packet processed %0d cycles after its transfer", target, now - expected.transfer_edge));
     if (!expected.exempt && (now - expected.transfer_edge > longest_processing))
         longest_processing = now - expected.transfer_edge;
@@ -868,7 +1057,7 @@ task automatic drive_inputs();
 
     // reset requests
     if ((next_reset_edge >= 0) && (now == next_reset_edge) && (resets_done < reset_count)) begin
-        reset_remaining = 4 + ($urandom % 4);
+        reset_remaining = (reset_cycles > 0) ? reset_cycles : 4 + ($urandom % 4);
         next_reset_edge = now + 300 + ($urandom % 1500);
     end
     if (reset_remaining > 0) begin
@@ -881,10 +1070,21 @@ task automatic drive_inputs();
     end
     rst_n <= next_reset;
 
+    // In the boundary run the pulse that pops a request's last row puts that
+    // row on res 4 cycles later, and a header for its slot is held back to
+    // one of the 4 cycles up to then.
+    if (boundary && (ready_period > 0) && ((now % ready_period) == 0) && (draining >= 0)
+        && (row_index == hd_of(draining) / 8 - 1) && (dut.u_result_output.rows_complete != 0)) begin
+        boundary_edge = now + 3 - ($urandom % 4);
+        boundary_slot = slot_of(draining);
+    end
+
     // packets, held until transferred
     if (packet_next < packet_total) begin
         if (!pkt_valid || (pkt_valid && pkt_ready) || (($urandom % 100) < 2)) begin
-            if (($urandom % 100) < valid_percent) begin
+            if (!(pkt_valid && !pkt_ready) && boundary && held_back(packet_next)) begin
+                pkt_valid <= 1'b0;
+            end else if (($urandom % 100) < valid_percent) begin
                 pkt_valid <= 1'b1;
                 pkt_first <= packet_first[packet_next];
                 pkt_data  <= packet_data[packet_next];
@@ -908,7 +1108,14 @@ task automatic drive_inputs();
     rd_tag   <= next_tag;
     rd_data  <= next_data;
 
-    next_ready = (($urandom % 100) < ready_percent);
+    // scan chain ports, random in every cycle
+    scan_in            <= 40'({$urandom, $urandom});
+    partition_scan_out <= $urandom;
+
+    if (ready_period > 0)
+        next_ready = ((now % ready_period) == 0);
+    else
+        next_ready = (($urandom % 100) < ready_percent);
     res_ready <= next_ready;
 
     history_valid[now % 8] = next_valid;
@@ -924,7 +1131,9 @@ endtask
 // Error reports from the partition models
 // ----------------------------------------------------------------------------
 // Slots 4 to 7 are never opened in the error run, so every report is filtered
-// only by the ones before it.
+// only by the ones before it. The first report of a cycle is due on err 6
+// cycles after the partition's output register holds it, the next one a
+// cycle later.
 task automatic drive_errors();
     logic [3:0]  valid;
     logic [15:0] code;
@@ -940,18 +1149,22 @@ task automatic drive_errors();
                 report_slot = {3'd5, 3'd6, 3'd5, 3'd5};
                 expected_reports.push_back({4'b0011, 3'd5});
                 expected_reports.push_back({4'b0001, 3'd6});
+                expected_report_edge.push_back(now + 7);
+                expected_report_edge.push_back(now + 8);
             end
             400: begin
                 valid       = 4'b0010;
                 code        = {4'd0, 4'd0, 4'b0101, 4'd0};
                 report_slot = {3'd0, 3'd0, 3'd5, 3'd0};
                 expected_reports.push_back({4'b0100, 3'd5});
+                expected_report_edge.push_back(now + 7);
             end
             500: begin
                 valid       = 4'b1001;
                 code        = {4'b1000, 4'd0, 4'd0, 4'b0001};
                 report_slot = {3'd4, 3'd0, 3'd0, 3'd6};
                 expected_reports.push_back({4'b1000, 3'd4});
+                expected_report_edge.push_back(now + 7);
             end
             default: begin
             end

@@ -48,8 +48,9 @@ for library in "${libraries[@]}"; do
 done
 
 sources=""
-for name in asu_spine asu_command_pins asu_packet_parser asu_slot_table asu_skid_buffer asu_merge asu_result_output \
-            asu_error_merge asu_clock_gate asu_fp_add asu_fp_mul asu_fp_exp asu_fp_div asu_fp_greater asu_fp_to_bf16; do
+for name in asu_spine asu_notch_pins asu_scan_pins asu_command_pins asu_packet_parser asu_slot_table asu_skid_buffer \
+            asu_merge asu_result_output asu_error_merge asu_clock_gate asu_fp_add asu_fp_mul asu_fp_exp asu_fp_div \
+            asu_fp_greater asu_fp_to_bf16; do
     sources="$sources $root/rtl/$name.v"
 done
 

@@ -31,7 +31,8 @@ wire          res_error;
 wire          err_valid;
 wire [3:0]    err_code;
 wire [2:0]    err_slot;
-wire [7:0]    scan_out;
+wire [39:0]   scan_out;
+wire [31:0]   partition_scan_in;
 wire [3:0]    partition_rst_n;
 wire [3:0]    partition_rd_valid;
 wire [31:0]   partition_rd_tag;
@@ -71,7 +72,7 @@ asu_spine dut (
     .err_code             (err_code),
     .err_slot             (err_slot),
     .scan_en              (1'b0),
-    .scan_in              (8'd0),
+    .scan_in              (40'd0),
     .scan_out             (scan_out),
     .partition_rst_n      (partition_rst_n),
     .partition_rd_valid   (partition_rd_valid),
@@ -89,7 +90,9 @@ asu_spine dut (
     .partition_pt_ready   (partition_pt_ready),
     .partition_err_valid  (report_valid),
     .partition_err_code   (16'bx),
-    .partition_err_slot   (12'bx)
+    .partition_err_slot   (12'bx),
+    .partition_scan_in    (partition_scan_in),
+    .partition_scan_out   (32'd0)
 );
 
 // ----------------------------------------------------------------------------
@@ -141,6 +144,12 @@ always @(posedge clk) begin
             $display("FAIL at edge %0d: partition control unknown", edge_count);
             failures = failures + 1;
         end
+    end
+    // the other control outputs and the scan ports from the first edge that
+    // samples rst_n high
+    if ((edge_count >= 6) && (^{res_last, res_error, err_code, err_slot, scan_out} === 1'bx)) begin
+        $display("FAIL at edge %0d: res, err flags or scan_out unknown", edge_count);
+        failures = failures + 1;
     end
     if ((edge_count >= 12) && partition_cmd_valid[0] && (^partition_cmd_op[1:0] === 1'bx)) begin
         $display("FAIL at edge %0d: command op unknown", edge_count);
