@@ -117,13 +117,16 @@ partition-views: $(PARTITION_VIEWS)
 
 # Cells per unit at each lane count, from synthesis alone
 .PHONY: cell-counts
-cell-counts: top-synth
+# The top is synthesized in a folder of its own, whose database is read with
+# the placed partition's abstract and serves the count alone.
+cell-counts: $(PARTITION_PLACE_VIEWS)
 	for lanes in 2 4 8; do \
 	    $(ORFS) DESIGN_CONFIG=flow/asu_partition/config.mk \
 	        WORK_HOME=build/cells/lanes$$lanes ASU_VALUE_LANES=$$lanes synth || exit 1; \
 	done
+	$(TOP_SYNTH_FLOW) WORK_HOME=build/cells/top synth
 	ASU_COUNT_DIRS="$(foreach lanes,2 4 8,build/cells/lanes$(lanes))" \
-	ASU_COUNT_TOP=$(TOP_RESULTS)/1_synth.odb ASU_COUNT_OUT=runs/cell_counts.rst \
+	ASU_COUNT_TOP=build/cells/top/results/asap7/asu_top/base/1_synth.odb ASU_COUNT_OUT=runs/cell_counts.rst \
 	openroad -exit -no_init -threads 1 flow/scripts/asu_cell_count.tcl
 
 # ============================================================================
@@ -156,10 +159,15 @@ TOP_PLACE_FLOW  = $(TOP_FLOW) ASU_PARTITION_VIEWS=$(PARTITION_PLACE_VIEW_DIR) AS
 TOP_LAYOUT_FLOW = $(TOP_FLOW) DONT_USE_CELLS='$(TOP_LAYOUT_DONT_USE)' ASU_PARTITION_VIEWS=$(PARTITION_VIEW_DIR) \
                   ASU_PARTITION_LEF=$(PARTITION_LEF)
 
-top-synth: $(TOP_RESULTS)/1_synth.odb
+top-synth: $(TOP_RESULTS)/1_2_yosys.v
 
-$(TOP_RESULTS)/1_synth.odb: $(PARTITION_PLACE_VIEWS) flow-force
-	$(TOP_SYNTH_FLOW) synth
+# Only the netlist is made here. Its database is read at the floorplan with
+# the routed partition's abstract, which the floorplan script requires: a
+# database read here with the placed partition's abstract was older than
+# the routed one whenever the partition had routed first, and ORFS kept it
+# (run T14's first floorplan).
+$(TOP_RESULTS)/1_2_yosys.v: $(PARTITION_PLACE_VIEWS) flow-force
+	$(TOP_SYNTH_FLOW) $(TOP_RESULTS)/1_2_yosys.v
 
 top-floorplan: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 	$(TOP_PLACE_FLOW) floorplan
@@ -167,7 +175,7 @@ top-floorplan: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 top-place: $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS)
 	$(TOP_PLACE_FLOW) place
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_synth.odb $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS) flow-force
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(PARTITION_PLACE_VIEWS) $(PARTITION_VIEWS) flow-force
 	$(TOP_PLACE_FLOW) place
 
 # ORFS would redo the top's synthesis for other views, so the later stages

@@ -63,6 +63,9 @@ export PDN_TCL            = flow/scripts/asu_top_pdn.tcl
 # ============================================================================
 export SKIP_REPORT_METRICS   = 1
 export PLACE_DENSITY         = 0.50
+# The spine's logic and the hub's port registers are held in their own
+# regions from the first global placement on.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/asu_top_regions.tcl
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 # The east channel's hard blockage keeps the global placer's logic out of
 # it; before design repair it is made soft, so that buffers may go there.

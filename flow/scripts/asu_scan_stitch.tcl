@@ -51,11 +51,20 @@ proc place_beside_pin {block inst pin_name} {
 # ============================================================================
 # Scan flops
 # ============================================================================
+# The top's registers of the partitions' chain ports (u_spine/u_scan_pins)
+# are one stage of the partition chain that they serve, so each shifts from
+# its own data input and stays out of the spine's chains.
 set flops {}
+set pin_stages 0
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         if {[[$inst findITerm SI] getNet] ne "NULL"} {
             error "scan stitch: [$inst getName] is already stitched"
+        }
+        if {[string match u_spine/u_scan_pins/* [$inst getName]]} {
+            [$inst findITerm SI] connect [[$inst findITerm D] getNet]
+            incr pin_stages
+            continue
         }
         lassign [$inst getLocation] x y
         lappend flops [list $x $y $inst]
@@ -135,4 +144,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
     puts "scan stitch: chain $k has [llength $chain] flops,\
         [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+}
+
+if {$pin_stages > 0} {
+    puts "scan stitch: $pin_stages chain port registers shift from their data inputs"
 }
