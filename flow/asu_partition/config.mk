@@ -68,6 +68,8 @@ export SKIP_REPORT_METRICS   = 1
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
+# Wire bound of the placement repair, from M2's RC (asu_place_repair.tcl)
+export ASU_MAX_WIRE_LENGTH   = 130
 
 # Design repair keeps a margin under the SDC's 320 ps slew and the
 # Liberty capacitance limits. Without it, 65 pins of the routed partition

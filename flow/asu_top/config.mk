@@ -66,11 +66,20 @@ export PLACE_DENSITY         = 0.50
 # The spine's logic and the hub's port registers are held in their own
 # regions from the first global placement on.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/asu_top_regions.tcl
+# Cells that join no group have nowhere to go while the regions hold: the
+# ports are buffered after global placement (asu_top_channel_open.tcl), and
+# the timing-driven placer keeps none of its buffers, of which it had left
+# 836 over the partitions (run T14).
+export DONT_BUFFER_PORTS = 1
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 # The east channel's hard blockage keeps the global placer's logic out of
 # it; before design repair it is made soft, so that buffers may go there.
 export PRE_RESIZE_TCL        = flow/scripts/asu_top_channel_open.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
+# No wire bound of its own: the stock repair before it already puts
+# repeaters on the long wires (644 in run T14), many of them over the
+# partitions, where the legalizer has to carry them to the nearest rows.
 
 # Design repair puts some buffers of long nets over the partitions. With
 # the east channel closed to cells, two of them lay 25 um from a legal

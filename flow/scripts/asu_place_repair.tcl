@@ -12,16 +12,19 @@
 # two parts from beside its loads, each with about half the wire. The
 # bound stays in this session's constraints only.
 #
-# Wires are bounded to 130 um as well. On M2, the most resistive routing
-# layer (46.2 ohm and 0.185 fF a micron in the platform's RC), a wire alone
-# ramps in about 1.1 r c L^2, which is 160 ps at 130 um, half the 320 ps
-# limit, and the rest is left for the driver and for extraction, which
-# read the partition's net above three times slower than placement did.
-# The top's slew misses were the far ends of longer wires through the east
-# channel (sign-off S10, worst 434.4 ps).
+# Wires are bounded too, where the level's configuration sets
+# ASU_MAX_WIRE_LENGTH. On M2, the most resistive routing layer (46.2 ohm
+# and 0.185 fF a micron in the platform's RC), a wire alone ramps in about
+# 1.1 r c L^2, which is 160 ps at 130 um, half the 320 ps limit, and the
+# rest is left for the driver and for extraction, which read the
+# partition's net above three times slower than placement did.
 estimate_parasitics -placement
 set_max_fanout 48 [current_design]
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 130
+set wire_bound {}
+if {[info exists ::env(ASU_MAX_WIRE_LENGTH)] && $::env(ASU_MAX_WIRE_LENGTH) ne ""} {
+    set wire_bound [list -max_wire_length $::env(ASU_MAX_WIRE_LENGTH)]
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_bound
 detailed_placement
 
 # ============================================================================

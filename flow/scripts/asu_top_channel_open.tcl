@@ -47,3 +47,101 @@ if {$rows == 0} {
     error "asu_top_channel_open: the east channel has no rows"
 }
 puts "asu_top_channel_open: east channel blockage made soft, $rows rows across it"
+
+# ============================================================================
+# Notch blockage
+# ============================================================================
+# Taken off for global placement by asu_top_regions.tcl, put back here
+set property [odb::dbStringProperty_find $block asu_notch_blockage]
+if {$property eq "NULL"} {
+    error "asu_top_channel_open: no asu_notch_blockage property on the block"
+}
+lassign [$property getValue] notch_lx notch_ly notch_ux notch_uy
+odb::dbBlockage_create $block $notch_lx $notch_ly $notch_ux $notch_uy
+odb::dbProperty_destroy $property
+
+# ============================================================================
+# Regions
+# ============================================================================
+# The regions have served the global placer. Each group is checked to lie
+# in its region and the hub to hold no other cell but buffers, which
+# timing-driven placement adds to no group, and both are released, because
+# the legalizer with them had not ended after 21 minutes on one thread (run
+# T14's first placement, 8.5 minutes for the whole stage without them in
+# T12n). Legalization and repair move cells locally from here on.
+proc inside_box {inst box} {
+    lassign [$inst getLocation] x y
+    return [expr {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]}]
+}
+
+set regions [dict create]
+foreach region [$block getRegions] {
+    dict set regions [$region getName] $region
+}
+foreach name {asu_spine asu_hub} {
+    if {![dict exists $regions $name]} {
+        error "asu_top_channel_open: no $name region"
+    }
+}
+
+set members [dict create]
+foreach name {asu_spine asu_hub} {
+    set region [dict get $regions $name]
+    set box [lindex [$region getBoundaries] 0]
+    set outside 0
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            dict set members [$inst getName] 1
+            if {![inside_box $inst $box]} {
+                incr outside
+            }
+        }
+    }
+    if {$outside > 0} {
+        error "asu_top_channel_open: $outside cells of $name lie outside its region"
+    }
+}
+
+set hub_box [lindex [[dict get $regions asu_hub] getBoundaries] 0]
+set strangers 0
+set buffers 0
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || ![inside_box $inst $hub_box]} {
+        continue
+    }
+    set name [$inst getName]
+    if {[string match u_spine/u_notch_pins/* $name] && [dict exists $members $name]} {
+        continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+        incr buffers
+    } else {
+        incr strangers
+        puts "asu_top_channel_open: $name lies in the hub"
+    }
+}
+if {$strangers > 0} {
+    error "asu_top_channel_open: $strangers cells other than port registers and buffers lie in the hub"
+}
+
+foreach name {asu_spine asu_hub} {
+    set region [dict get $regions $name]
+    foreach group [$region getGroups] {
+        foreach inst [$group getInsts] {
+            $group removeInst $inst
+        }
+        odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+}
+puts "asu_top_channel_open: [dict size $members] cells in their regions, $buffers buffers and no other cell in the hub; regions released"
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+# The ports are buffered here, after global placement, rather than before
+# it, because the port buffers would have joined no group and the global
+# placer scattered 230 of them over the partitions (run T14). Each buffer
+# starts at its pin and is legalized beside it.
+set_dont_use $::env(DONT_USE_CELLS)
+buffer_ports

@@ -1,14 +1,26 @@
 # ============================================================================
-# asu_top_regions.tcl : spine and hub placement regions
+# asu_top_regions.tcl : spine and hub regions for global placement
 # ============================================================================
 # The spine's logic is held in the strip between the partition pairs and
 # the notch-side port registers in the hub under the notch, so that every
 # wire through the east channel runs from a register to a register. Left
 # to itself the placer split the merge across the channel (run T12n: 1,839
 # um2 of it in the hub, 1,885 um2 in the spine), and one multiplier stage
-# that crossed missed setup by 30.0 ps (sign-off S10). Both regions are
-# inclusive, so repair and clock buffers, which join no group, may still go
-# anywhere the rows allow.
+# that crossed missed setup by 30.0 ps (sign-off S10). With a hub region
+# alone, the placer still put 576 cells of the result queue in the hub
+# (run T14), so every cell of the spine joins one of the two groups.
+#
+# The regions serve global placement only: asu_top_channel_open.tcl checks
+# the result and releases them before repair, so that repair and clock
+# buffers may go anywhere and the legalizer works without them (with a
+# region it had not ended after 21 minutes in run T14).
+#
+# The global placer counts every hard placement blockage of the die as
+# fixed area inside each region: with the notch's 14,420 um2 it left the
+# strip 1,152 um2 and stopped (GPL-0301, run T14). The notch has no rows,
+# so nothing can be placed there in any case, and its blockage is taken
+# off for global placement and put back, from the box kept in a property
+# of the block, by asu_top_channel_open.tcl.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -42,16 +54,21 @@ set spine_ux [tcl::mathfunc::min {*}$east_edge]
 set hub_lx   [tcl::mathfunc::max {*}$hub_edge]
 
 set die [$block getDieArea]
-set notch_ly ""
+set notch ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && ![$blockage isSoft]} {
-        set notch_ly [$box yMin]
+        set notch $blockage
     }
 }
-if {$notch_ly eq ""} {
+if {$notch eq ""} {
     error "asu_top_regions: no notch blockage at the die's north-east corner"
 }
+set notch_box [$notch getBBox]
+set notch_ly [$notch_box yMin]
+odb::dbStringProperty_create $block asu_notch_blockage \
+    [join [list [$notch_box xMin] [$notch_box yMin] [$notch_box xMax] [$notch_box yMax]]]
+odb::dbBlockage_destroy $notch
 
 set boxes [dict create \
     spine [list $spine_lx [$die yMin] $spine_ux [$die yMax]] \
