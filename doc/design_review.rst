@@ -165,8 +165,8 @@ This change keeps only the notch-side port registers in the hub and moves
 every other spine unit into the spine strip, with one register on each side
 of the east channel for every signal between them. It adds a register stage
 on the notch inputs and outputs, a read data stage and a deeper reset path.
-It was reviewed before any RTL change, so each cover below names the bench
-run or flow run that is to cover it. Cycle *c* is counted as in the
+It was reviewed before any RTL change. Each cover below names the bench
+or flow run that covers it, and says where a run is still to come. Cycle *c* is counted as in the
 Morioka-ASU Interface, and the reset is low in cycles *a* to *b*. The
 findings are listed below.
 
@@ -189,8 +189,10 @@ findings are listed below.
      - high
      - Valid, tag and data of all four groups pass the same stages (1,060
        registers), or the read path keeps three stages as X2 gives.
-     - To be covered by the spine unit bench (partition read beat equal to
-       the pins, delayed) and the ``basic`` and ``workload`` runs
+     - Not taken (X2). Covered by the spine unit bench, whose every run
+       compares the valid, tag and data at the partitions' pins with the
+       top pins' earlier values, and by the ``basic`` and ``workload`` runs
+       of the top-level bench
    * - X2
      - With every bit staged, read data reach the partition input register
        4 cycles after the top port, which uses the whole 4-cycle limit and
@@ -210,9 +212,11 @@ findings are listed below.
        ``rst_n`` high when the startup count is cut from three counts to
        one. The path from the capture register to the four partition pins
        (up to about 180 um) must meet the partition input budget.
-     - To be covered by ``reset_length`` and ``reset_reopen`` at the minimum
-       length with a beat in cycle *b* and in cycle *b* + 1, and placed
-       timing of the partition ``rst_n`` pins
+     - Covered by ``reset_length`` and ``reset_reopen`` at the minimum
+       length, with stray beats in every cycle with ``rst_n`` low and in the
+       first cycle after, and by the spine unit bench's ``min_reset`` run.
+       The partition ``rst_n`` pins are timed by sign-off and flat timing of
+       the routed top
    * - X3
      - The parser sees a transfer 3 cycles after the ``pkt_ready`` that
        allowed it, so three ``pkt_ready`` values are in flight besides the
@@ -230,9 +234,9 @@ findings are listed below.
        16-cycle rule for a request's first beat needs no change, since the
        last query is counted in the partition 6 cycles before the first beat
        is checked with the three read stages of X2 (9 before).
-     - To be covered by the parser's full-queue assertion in every run, a
-       run at full packet rate that counts ``pkt_ready`` cycles, and
-       ``framing``
+     - Covered by the parser's overflow assertion in every run, the spine
+       unit bench's ``full_rate`` run and the parser bench's
+       ``low_grant`` run (queue peak 6), and ``framing``
    * - X4
      - The change leaves the reset figures open. With the reset four
        registers deep, the rule of the Morioka-ASU Specification section 4.3
@@ -244,8 +248,9 @@ findings are listed below.
      - X2 keeps both figures at 4. If the four-deep path is kept, the
        interface gives 5 and 6, and the reset runs use 5 cycles. The done,
        partial and error handshakes need 3 cycles in either case.
-     - To be covered by ``reset_length`` at the minimum length from a random
-       start state, and the first-cycle header check of ``reset_reopen``
+     - Covered by ``reset_length`` at the minimum length from a random
+       start state with its seed printed, whose first header after every
+       reset is transferred in the first allowed cycle
    * - X5
      - The count of 216 crossing nets leaves out the hub's own needs. Its
        scan flip-flops join the spine's chains, and stitching by location
@@ -263,8 +268,9 @@ findings are listed below.
        pins, one cycle earlier than before, which the Morioka-ASU Interface
        section 3 allows. A release from the hub would add a cycle to every
        drain in the completion order.
-     - To be covered by the scan shift simulation of every chain, the
-       floorplan and scan check of the placed top, and ``workload``
+     - Covered by ``workload`` and the spine unit bench's ``boundary`` run.
+       The scan shift simulation of every chain on the routed top of the
+       change is listed in the run record of run T14
    * - X6
      - After a held header's transfer in cycle *h*, ``pkt_ready`` is low at
        the pins in cycle *h* + 4 (*h* + 2 before), which meets "within 4
@@ -275,8 +281,9 @@ findings are listed below.
      - The hold is decided on the captured packet, not on the queue entry.
        The Morioka-ASU Interface sections 3, 6 and 7 are restated with the
        figures of X2 to X4, and the first-beat rule stays.
-     - To be covered by ``backpressure`` with the ready check at 4 cycles,
-       and the bench's held-header check
+     - Covered by ``backpressure`` and ``reset_length`` with the ready check
+       at 4 cycles, the spine unit bench's ``ready_pulse`` run and the
+       parser bench's held-header check
    * - X7
      - Flat timing of T13g at SS in ``func`` misses by 12.5 ps from
        ``scan_in[8]`` to an SI pin in ``u_partition0``. The kit's scan
@@ -293,8 +300,9 @@ findings are listed below.
        stitched in the RTL and left out of the spine's chains, and each
        partition chain grows by two. A ``func`` exception was not taken,
        because it needs a proof and leaves the port rule broken.
-     - To be covered by flat timing in both modes at SS and FF, the scan
-       shift simulation with the new chain lengths, and the scan check
+     - Flat timing in both modes at SS and FF and the scan shift
+       simulation with the new chain lengths, on the routed top of run T14
+       (its run record)
 
 The review worked through the result path, the ``pt_ready`` loop, the error
 merge and slot table orderings and the throughput, and found them correct.

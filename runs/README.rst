@@ -12,12 +12,15 @@ uncertainty, with scan flops and clock gates in. Before a clock tree the
 clocks are ideal, and hold, global-route overflow and DRC are not run, so
 those columns say so. After the tree the clocks are propagated, and hold is
 the worst of SS and FF. Routed runs give sign-off's figures from extracted
-parasitics. Cells count the placed standard cells without taps. The RTL and
+parasitics. Cells count the placed standard cells without taps. Area is
+the design area in um2 that ``report_design_area`` gives on the run's
+database. It counts standard cells, taps and macros without fill cells,
+and at the top each partition instance at its full outline. The RTL and
 flow of each run are given in its record.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 10 10 9 9 8 8 8 10 22
+   :widths: 6 9 10 9 9 8 8 8 8 9 16
 
    * - Run
      - Level
@@ -28,6 +31,7 @@ flow of each run are given in its record.
      - Overflow
      - DRC
      - Cells
+     - Area (um2)
      - Record
    * - P1
      - partition
@@ -38,6 +42,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - 80,855
+     - 11,324 (cells only)
      - ``p1_partition_place.rst``
    * - P2
      - partition
@@ -48,6 +53,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - not counted
+     - not recorded
      - ``p3_partition_place.rst``
    * - P3
      - partition
@@ -58,6 +64,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - see record
+     - not recorded
      - ``p3_partition_place.rst``
    * - P4
      - partition
@@ -68,6 +75,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - 75,691
+     - 12,450
      - ``p4_partition_place.rst``
    * - P5
      - partition
@@ -78,6 +86,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - see record
+     - 12,461
      - ``p5_partition_density.rst``
    * - P6
      - partition
@@ -88,6 +97,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - see record
+     - 13,080
      - ``p6_partition_cts.rst``
    * - T1
      - top
@@ -98,6 +108,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - not taken
+     - not recorded
      - ``t1_top_place.rst``
    * - T2
      - top
@@ -108,6 +119,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - not taken
+     - not recorded
      - ``t2_top_place.rst``
    * - T3
      - top
@@ -118,6 +130,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - not taken
+     - not recorded
      - ``t2_top_place.rst``
    * - T4
      - top
@@ -128,6 +141,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - 45,745
+     - not recorded
      - ``t2_top_place.rst``, ``t5_top_place.rst``
    * - T5
      - top
@@ -138,6 +152,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - 45,700
+     - 124,660
      - ``t5_top_place.rst``
    * - P7
      - partition
@@ -148,6 +163,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - see record
+     - not recorded
      - ``p7_partition_cts.rst``
    * - P7
      - partition
@@ -158,6 +174,7 @@ flow of each run are given in its record.
      - 0
      - 0
      - 85,859
+     - 13,532
      - ``p7_partition_route.rst``
    * - T6
      - top
@@ -168,6 +185,7 @@ flow of each run are given in its record.
      - not run
      - not run
      - see record
+     - 124,980
      - ``t6_top_cts.rst``
    * - P8
      - partition
@@ -178,6 +196,7 @@ flow of each run are given in its record.
      - not run
      - 1,331,676 at stop
      - see record
+     - not recorded
      - ``p8_partition_eco.rst``
    * - T7
      - top
@@ -188,6 +207,7 @@ flow of each run are given in its record.
      - 0
      - 0
      - 46,750
+     - not recorded
      - ``t7_top_route.rst``
    * - P9
      - partition
@@ -198,6 +218,7 @@ flow of each run are given in its record.
      - 0
      - 0
      - 85,896
+     - 13,529
      - ``p9_partition_route.rst``
    * - T8
      - top
@@ -208,6 +229,7 @@ flow of each run are given in its record.
      - 14,909 at stop
      - not run
      - not counted
+     - not recorded
      - ``t8_top_cts.rst``
    * - T9
      - top
@@ -218,6 +240,7 @@ flow of each run are given in its record.
      - 661
      - not run
      - 52,737
+     - not recorded
      - ``t9_top_grt.rst``
    * - T10
      - top
@@ -228,6 +251,7 @@ flow of each run are given in its record.
      - 0
      - not run
      - not counted
+     - not recorded
      - ``t10_top_channel.rst``
    * - P10
      - partition
@@ -238,6 +262,7 @@ flow of each run are given in its record.
      - 0
      - 184 at stop
      - 85,902
+     - not recorded
      - ``p10_partition_clock_eco.rst``
    * - T11
      - top
@@ -248,6 +273,7 @@ flow of each run are given in its record.
      - 0 (third attempt)
      - 0
      - 53,652
+     - 117,499
      - ``t11_top_channel_rows.rst``
    * - P11
      - partition
@@ -258,6 +284,7 @@ flow of each run are given in its record.
      - 0
      - 1 (M3 corner spacing)
      - 85,621
+     - 13,511
      - ``p11_partition_macro_leaf.rst``
    * - T12s
      - top
@@ -268,6 +295,7 @@ flow of each run are given in its record.
      - not converged
      - not run
      - not counted
+     - not recorded
      - ``t12_top_command_pins.rst``
    * - T12n
      - top
@@ -278,6 +306,7 @@ flow of each run are given in its record.
      - 0
      - 0
      - 54,267
+     - 117,595
      - ``t12_top_command_pins.rst``
    * - T12e
      - top
@@ -288,6 +317,7 @@ flow of each run are given in its record.
      - 0
      - 0
      - 54,267
+     - 117,595
      - ``t13_top_timing_eco.rst``
    * - T13
      - top
@@ -298,6 +328,7 @@ flow of each run are given in its record.
      - 0
      - not run
      - not counted
+     - 117,673
      - ``t13_top_timing_eco.rst``
    * - T13b
      - top
@@ -308,6 +339,7 @@ flow of each run are given in its record.
      - 0
      - 0 (router)
      - not counted
+     - 117,594
      - ``t13_top_timing_eco.rst``
    * - T13g
      - top
@@ -318,7 +350,42 @@ flow of each run are given in its record.
      - 0
      - 0
      - 54,267
+     - 117,595
      - ``t13_top_timing_eco.rst``
+   * - P12a
+     - partition
+     - tree, with trees under the gate copies; stopped
+     - +9.3
+     - 0
+     - +14.4 (FF)
+     - not run
+     - not run
+     - 84,859
+     - 13,608
+     - ``p12_partition_fanout_gates.rst``
+   * - P12
+     - partition
+     - routed, sign-off S9: SIGNOFF PASS
+     - +14.5
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 84,913
+     - 13,459
+     - ``p12_partition_fanout_gates.rst``
+
+The areas were measured for this table, one OpenROAD session a database
+on one thread, wherever the run's database remains: P4, P5 and T5 at
+placement, P6 and T6 at the tree, T13 at global routing, P7 after detailed
+routing, and P9, P11, T11, T12n, T12e, T13b and T13g on the final
+database. Each database was matched to its run by its cell count or by its
+own log (P5's wire length, P6's 2,790 hold buffers, the checksum in T6's
+tree log, T12e's 103, 174 and 37 swaps). P1's record gives 11,324 um2 of
+placed standard cells without taps or macros. No other record gives an
+area, so the rows without a database read "not recorded". P12a's area
+was measured on its tree database, and P12's is the design area that its
+detailed routing reported.
 
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in
@@ -326,6 +393,9 @@ synthesized cell counts per unit at 2, 4 and 8 lanes are in
 placed partition of run P4, drawn with ``make partition-picture``
 (``flow/scripts/asu_layout_picture.py``), and ``partition_route.png`` the
 routed partition of run P9, drawn with ``make partition-route-picture``.
-``signoff.csv`` holds the main figures of the partition's sign-off run S5,
-written by ``signoff run --record``, against which the check ``record``
-compares every later run.
+``top_layout.png`` is the routed top of run T13g drawn from its final GDS,
+which holds the partition layout of run P11, with ``make top-gds-picture``
+(``flow/scripts/asu_gds_picture.py``).
+``signoff.csv`` holds the main figures that ``signoff run --record`` wrote,
+the partition's from sign-off run S9 and the top's from S10, against
+which the check ``record`` compares every later run.

@@ -1,19 +1,19 @@
 name,figure,value
 asu_partition,bench_block_cycles,638
 asu_partition,bench_hd64_block_cycles,327
-asu_partition,bench_offset_block_cycles,745
-asu_partition,cell_area_um2,11833.2
+asu_partition,bench_offset_block_cycles,746
+asu_partition,cell_area_um2,11763.6
 asu_partition,core_area_um2,25984.8
 asu_partition,die_area_um2,27397.8
 asu_partition,excepted_endpoints,0
 asu_partition,exceptions,2
-asu_partition,hold_slack_ns,0.007976
+asu_partition,hold_slack_ns,0.007348
 asu_partition,period_ns,1
-asu_partition,power_mw,75.0733
-asu_partition,setup_slack_ns,0.054138
+asu_partition,power_mw,75.8832
+asu_partition,setup_slack_ns,0.014498
 asu_partition,synth_cells,79463
-asu_partition,timed_endpoints,45794
-asu_partition,wire_length_um,367863
+asu_partition,timed_endpoints,46090
+asu_partition,wire_length_um,368233
 asu_top,bench_block_cycles,638
 asu_top,bench_hd64_block_cycles,327
 asu_top,bench_offset_block_cycles,745
