@@ -172,12 +172,17 @@ signoff-mutants: | build
 # ============================================================================
 # Continuous integration
 # ============================================================================
-# .ci/run starts the two groups side by side: the tests on 4 threads, the
-# flow on FLOW_CORES (8).
-.PHONY: ci ci-tests ci-flow signoff-mutants
-ci-tests: test signoff-function signoff-mutants
+# .ci/run starts the two groups side by side, each as a parallel make. The
+# tests take one job slot, and each level's function checks take another
+# as one sign-off session. The flow's steps are in flow/flow.mk.
+CI_SIGNOFF_CORES   ?= 4
+CI_FUNCTION_CHECKS  = lock,design,bench,coverage,mutants
 
-ci-flow: partition-check signoff-early
+.PHONY: ci ci-tests ci-function-partition ci-function-top signoff-mutants
+ci-tests: ci-function-partition ci-function-top test
+
+ci-function-partition ci-function-top: ci-function-%: | build
+	signoff run signoff/asu_$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_CORES) --out build/signoff/ci-$*
 
 ci: ci-tests ci-flow
 

@@ -15,8 +15,10 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 # recorded with their content before each call.
 FLOW_SOURCES = $(sort $(wildcard rtl/*.v rtl/*.vh constraints/*.sdc flow/*/config.mk flow/scripts/*))
 
+# ORFS runs as a serial make. Under a parallel make its one rule for
+# 1_2_yosys.v and 1_2_yosys.sdc starts two synthesis runs in one work folder.
 ORFS = flow/scripts/asu_content_dates.sh build/dates $(FLOW_SOURCES) && \
-       $(MAKE) --no-print-directory --file=$(FLOW_HOME)/Makefile \
+       $(MAKE) -j1 --no-print-directory --file=$(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 PARTITION_WORK    = build/asu_partition
@@ -212,11 +214,24 @@ PICTURE_LEFS = $(PLATFORM_LEF)/asap7_tech_1x_201209.lef $(PLATFORM_LEF)/asap7sc7
                $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
                $(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
 
-.PHONY: partition-picture partition-route-picture top-route-picture
+.PHONY: partition-picture partition-route-picture top-route-picture top-gds-picture
 top-route-picture: $(TOP_RESULTS)/6_final.odb
 	mkdir -p build/pictures
 	klayout -zz -rd layout=$(TOP_RESULTS)/6_final.def -rd png=runs/top_route.png -rd wires=M2,M3,M4,M5,M6,M7 \
 	    -rd lefs="$(PICTURE_LEFS) $(PARTITION_LEF)" -r flow/scripts/asu_layout_picture.py
+
+# The top from its final GDS, with the partitions' own layout. It reads the
+# GDS as it stands and runs no flow stage. The kit's KLayout files give the
+# layer names and the LEF reader's settings.
+PICTURE_KIT = $(FLOW_HOME)/platforms/asap7/KLayout
+
+top-gds-picture: $(TOP_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd partition=asu_partition \
+	    -rd partition_gds=$(PARTITION_RESULTS)/6_final.gds \
+	    -rd lyp=$(PICTURE_KIT)/asap7.lyp -rd lyt=$(PICTURE_KIT)/asap7.lyt \
+	    -rd tech_lef=$(PLATFORM_LEF)/asap7_tech_1x_201209.lef \
+	    -rd lefs="$(PLATFORM_LEF)/fakeregfile_128x64.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
+	    -rd png=runs/top_layout.png -rd width=1200 -r flow/scripts/asu_gds_picture.py
 
 partition-route-picture: $(PARTITION_RESULTS)/6_final.odb
 	mkdir -p build/pictures
@@ -306,3 +321,90 @@ handoff-pins:
 pin-tables: partition-final top-final
 	$(call pin_table,partition,$(PARTITION_RESULTS)/6_final.odb,doc/pins/asu_partition_pins.csv)
 	$(call pin_table,top,$(TOP_RESULTS)/6_final.odb,doc/pins/asu_top_pins.csv)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+# CI takes the partition through placement and the top through synthesis in
+# work folders of its own, so that its placement settings never reach a
+# sign-off layout. ci-flow runs the steps below with those folders.
+CI_WORK        = build/ci
+CI_EARLY_CORES = 8
+
+.PHONY: ci-flow ci-flow-steps ci-partition-floorplan ci-partition-place ci-floorplan-views
+.PHONY: ci-place-views ci-top-synth ci-partition-check ci-grid-check ci-partition-early ci-top-early
+
+ci-flow:
+	$(MAKE) --no-print-directory PARTITION_WORK=$(CI_WORK)/asu_partition TOP_WORK=$(CI_WORK)/asu_top ci-flow-steps
+
+ci-flow-steps: ci-partition-check ci-grid-check ci-partition-early ci-top-early
+
+# CI lays out the partition at the slow corner alone, with one
+# timing-driven round of global placement and none of its routability
+# rounds, and without the wirelength passes of detailed placement, since it
+# judges no slack, congestion or wirelength of the placed partition. Each
+# timing-driven round repairs and times the whole netlist on one thread,
+# once for every corner loaded, and on the partition the routability rounds
+# never reach their target, each starting again from one snapshot (run C5).
+# The supply check of the placement stage runs apart, beside the early
+# checks.
+CI_FLOW_SETTINGS = CORNERS=slow GLOBAL_PLACEMENT_ARGS='-timing_driven_net_reweight_overflow 64' \
+                   GPL_ROUTABILITY_DRIVEN=0 ENABLE_DPO=0 ASU_GRID_CHECK_APART=1
+
+ci-partition-floorplan:
+	$(PARTITION_FLOW) $(CI_FLOW_SETTINGS) floorplan
+
+ci-partition-place: ci-partition-floorplan
+	$(PARTITION_FLOW) $(CI_FLOW_SETTINGS) place
+
+# Views one corner a session, the three side by side. ORFS's run target
+# builds no stage, so it may run beside the placement in one work folder.
+# $(1) source stage, $(2) view folder
+define ci_write_views
+	mkdir -p $(2)
+	sessions=""; \
+	for corner in slow typical fast; do \
+	    $(PARTITION_FLOW) NUM_CORES=2 run RUN_SCRIPT=flow/scripts/asu_partition_views.tcl \
+	        RUN_LOG_NAME_STEM=views_$(1)_$$corner CORNERS=$$corner \
+	        ASU_VIEW_SOURCE=$(1) ASU_VIEW_DIR=$(2) > $(2)/views_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	done; \
+	status=0; \
+	for session in $$sessions; do wait $$session || status=1; done; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(2)/views_*.log; exit 1; fi
+	printf 'set asu_partition_latency {slow %s typical %s fast %s}\n' \
+	    $$(cat $(foreach corner,slow typical fast,$(2)/asu_partition_latency_$(corner).txt)) \
+	    > $(2)/asu_partition_clock.tcl
+endef
+
+# The top's synthesis takes only the partition's ports from its view, and
+# gave the same netlist against the floorplan's views as against the
+# placement's, so it starts beside the partition's placement. The early
+# checks take the placement's views.
+CI_FLOORPLAN_VIEW_DIR = $(PARTITION_WORK)/views-floorplan
+
+ci-floorplan-views: ci-partition-floorplan
+	$(call ci_write_views,2_floorplan,$(CI_FLOORPLAN_VIEW_DIR))
+
+ci-top-synth: ci-floorplan-views
+	$(TOP_FLOW) ASU_PARTITION_VIEWS=$(CI_FLOORPLAN_VIEW_DIR) \
+	    ASU_PARTITION_LEF=$(CI_FLOORPLAN_VIEW_DIR)/asu_partition.lef $(TOP_RESULTS)/1_2_yosys.v
+
+ci-place-views: ci-partition-place
+	$(call ci_write_views,3_place,$(PARTITION_PLACE_VIEW_DIR))
+
+# Checks of the placed partition and the synthesized top
+ci-partition-check: ci-partition-place
+	ASU_LEVEL=partition ASU_ODB=$(PARTITION_RESULTS)/3_place.odb \
+	ASU_CONFIG=flow/asu_partition/config.mk \
+	openroad -exit -no_init -threads 1 flow/check_floorplan.tcl
+
+ci-grid-check: ci-partition-place
+	ASU_ODB=$(PARTITION_RESULTS)/3_place.odb openroad -exit -no_init -threads 1 flow/checks/asu_grid_check.tcl
+
+ci-partition-early: ci-partition-place
+	signoff run signoff/asu_partition.toml --early $(PARTITION_RESULTS)/3_place.odb -j $(CI_EARLY_CORES)
+
+ci-top-early: ci-top-synth ci-place-views
+	signoff run signoff/asu_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	    -D partition_views=$(PARTITION_PLACE_VIEW_DIR) -j $(CI_EARLY_CORES)

@@ -36,9 +36,13 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# Every supply pin reaches the grid, now that the tie cells are legal
-foreach net {VDD VSS} {
-    check_power_grid -net $net
+# Every supply pin reaches the grid, now that the tie cells are legal. CI
+# sets ASU_GRID_CHECK_APART and runs the same check on the placed database
+# in a session of its own, beside its early checks.
+if {![info exists ::env(ASU_GRID_CHECK_APART)]} {
+    foreach net {VDD VSS} {
+        check_power_grid -net $net
+    }
 }
 
 # ============================================================================
