@@ -24,19 +24,16 @@ one register clock pin at 85.8 ps at TT. Neither level has yet been built
 whole by one `make signoff` run from a clean checkout.
 The open items are listed in `signoff/pending` and below.
 
-![Routed partition, run P9](runs/partition_route.png)
+![Routed top, run T13g, with the partitions of run P11](runs/top_layout.png)
 
-The routed partition of run P9 (158.1 x 173.3 um, M2 to M6 drawn, fill left
-out; P11 keeps P9's placement): accumulator macros in back-to-back pairs on the south edge, query
-macros on the north edge, every port on the east (spine) edge.
-
-![Routed top, run T12n](runs/top_route.png)
-
-The routed top of run T12n, whose wires run T13g keeps (485.5 x 356.4 um,
-M2 to M7 of the top drawn, the partitions as abstracts): the spine
-between the partition pairs, the hub east of the east pair below the
-notch, and the east channel between the east partitions, through which
-every spine-hub wire runs (`make top-route-picture`).
+The routed top of run T13g (485.5 x 356.4 um) drawn from its final GDS,
+with the partitions' own layout of run P11 (`make top-gds-picture`):
+standard cells light grey, the register-file macros dark grey, M5 green,
+M6 purple and M7 orange; fill, taps, vias, M1 to M4 and the supply
+straps are left out. The spine runs between the partition pairs, the hub
+lies east of the east pair below the notch, and the wires between them
+cross the east channel between the east partitions. This layout predates
+the registered crossing, so the merge still lies partly in the hub.
 
 ## Documents
 
@@ -45,7 +42,7 @@ every spine-hub wire runs (`make top-route-picture`).
 | `doc/specification.rst` | The block as a datasheet: organization, operation, latencies, memories, clocks, reset, scan, budgets, floorplan sizes, power |
 | `doc/interface.rst` | Every top and partition port, the packet, tag, partial and error formats, transfer rules and reset outcomes |
 | `doc/arithmetic.rst` | The bit-exact FP32, E4M3 and BF16 arithmetic that the model, the RTL and the bench share |
-| `doc/design_review.rst` | The review findings R1 to R10 and S1 to S5, their fixes and the runs that cover them |
+| `doc/design_review.rst` | The review findings R1 to R10, S1 to S5 and, for the registered east channel crossing, X1 to X7, their fixes and the runs that cover them |
 | `doc/integration.rst` | The integration notes for the chip: outline, pins, clock, reset, scan, supplies, budgets, views and open items |
 | `runs/README.rst` | The table of flow runs and a record of each run that decided something |
 
