@@ -374,6 +374,17 @@ flow of each run are given in its record.
      - 84,913
      - 13,459
      - ``p12_partition_fanout_gates.rst``
+   * - T14
+     - top
+     - global routing; detailed routing stopped at iteration 9
+     - +0.5 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 767 (router)
+     - 56,588
+     - 118,399
+     - ``t14_top_registered_crossing.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at
@@ -384,8 +395,9 @@ own log (P5's wire length, P6's 2,790 hold buffers, the checksum in T6's
 tree log, T12e's 103, 174 and 37 swaps). P1's record gives 11,324 um2 of
 placed standard cells without taps or macros. No other record gives an
 area, so the rows without a database read "not recorded". P12a's area
-was measured on its tree database, and P12's is the design area that its
-detailed routing reported.
+was measured on its tree database, P12's is the design area that its
+detailed routing reported, and T14's was measured on its global-routed
+database.
 
 P1 ran on the RTL of the working tree just before commit e739080. The
 synthesized cell counts per unit at 2, 4 and 8 lanes are in

@@ -67,11 +67,12 @@ export PLACE_DENSITY         = 0.50
 # regions from the first global placement on.
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/asu_top_regions.tcl
 # Cells that join no group have nowhere to go while the regions hold: the
-# ports are buffered after global placement (asu_top_channel_open.tcl), and
-# the timing-driven placer keeps none of its buffers, of which it had left
-# 836 over the partitions (run T14).
-export DONT_BUFFER_PORTS = 1
-export GPL_KEEP_OVERFLOW = 0
+# ports are buffered into the groups before global placement
+# (asu_top_port_buffers.tcl), and the timing-driven placer keeps none of
+# its buffers, of which it had left 836 over the partitions (run T14).
+export DONT_BUFFER_PORTS     = 1
+export PRE_GLOBAL_PLACE_TCL  = flow/scripts/asu_top_port_buffers.tcl
+export GPL_KEEP_OVERFLOW     = 0
 export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 # The east channel's hard blockage keeps the global placer's logic out of
 # it; before design repair it is made soft, so that buffers may go there.

@@ -139,9 +139,23 @@ puts "asu_top_channel_open: [dict size $members] cells in their regions, $buffer
 # ============================================================================
 # Port buffers
 # ============================================================================
-# The ports are buffered here, after global placement, rather than before
-# it, because the port buffers would have joined no group and the global
-# placer scattered 230 of them over the partitions (run T14). Each buffer
-# starts at its pin and is legalized beside it.
-set_dont_use $::env(DONT_USE_CELLS)
-buffer_ports
+# Held as dont_touch through global placement (asu_top_port_buffers.tcl),
+# released for repair
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        incr released
+    }
+}
+set port_nets 0
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && [llength [$net getBTerms]] > 0} {
+        $net setDoNotTouch 0
+        incr port_nets
+    }
+}
+if {$released == 0} {
+    error "asu_top_channel_open: no port buffer held as dont_touch"
+}
+puts "asu_top_channel_open: $released port buffers and $port_nets port nets released"

@@ -16,7 +16,12 @@ routed layout of run P12 gives SIGNOFF PASS in the whole sign-off run S9
 top's RTL now crosses the east channel from register to register, with the
 hub under the notch holding the notch-side port registers alone and the
 merge whole in the spine strip (Morioka-ASU Specification, section 6). Its
-new layout, run T14, is being routed. The figures of the top below still
+first layout with that RTL, run T14, placed and routed globally with met
+timing, but its detailed routing did not converge at the spine's south
+edge, where its port buffers had crowded the read data pins
+(`runs/t14_top_registered_crossing.rst`); the flow now buffers the ports
+before global placement, and run T15 lays the top out again. The
+figures of the top below still
 come from run T13g and its sign-off run S10 (SIGNOFF OPEN, 25 checks pass),
 on the RTL before the change: setup missed by 30.0 ps at SS on one merge
 multiplier stage that crossed the channel, 8 pins over the slew limit and
@@ -151,11 +156,15 @@ minutes before these changes (run C5, `runs/c5_ci_duration.rst`).
   ends with a table of each target's status and minutes. Its length is
   not measured; the stage times of runs P12 and T14 and of sign-off S9
   add up to about six hours with the targets side by side.
-- The top's layout with the registered crossing (run T14) is being routed;
-  the top's figures in the table are still those of run T13g (S10) on the
-  RTL before the change. T14 placed at +1.0 ps of setup at SS, and after
-  global routing read +0.5 ps setup and +15.0 ps hold with no overflow.
-  Its global placement holds the spine's cells in the strip and the port
+- The top has no routed layout with the registered crossing yet, and its
+  figures in the table are those of run T13g (S10) on the RTL before the
+  change. Run T14 placed at +1.0 ps of setup at SS and after global
+  routing read +0.5 ps setup and +15.0 ps hold with no overflow, but its
+  detailed routing was stopped at 767 violations after nine iterations,
+  all at the spine's south edge, where 939 port buffers had been packed
+  under the read data pins. The ports are now buffered before global
+  placement into the placement groups (`flow/scripts/asu_top_port_buffers.tcl`).
+  Global placement holds the spine's cells in the strip and the port
   registers in the hub by regions that are released before repair
   (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
 - Skew through the hierarchy read 171.6 ps flat on T13g with P11, mostly
