@@ -147,7 +147,8 @@ netlist as the placed partition's views, and `signoff --early` runs on it
 with the placed partition's views. CI passed ("ci: 2 passed, 0 failed") in
 21.1 minutes in a clean clone with an empty HOME on this machine, beside
 other flow and sign-off runs on about 7 of its 15 cores, against 31.9
-minutes before these changes (run C5, `runs/c5_ci_duration.rst`).
+minutes before these changes (run C5, `runs/c5_ci_duration.rst`), and
+in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
 
 ## Open items
 
