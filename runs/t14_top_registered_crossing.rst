@@ -101,7 +101,31 @@ test database). Its first try stopped in the placer's timing repair on a
 dont_touch load (RSZ-3006, run T15), hence the port nets as well. Run
 T15 places the top again with it.
 
-5 Not Checked
+5 Run T15
+=========
+
+T15 starts from T14's floorplan with the port buffers in the groups.
+Its placement ended at +4.7 ps of setup at SS, with 387 port buffers and
+77.9 um2 of cells in the strip's lowest 8 um after repair (T14 1,060 and
+151.1 um2). Its tree stage, against P12's views, missed the clock targets
+of the tree script's own report (placement parasitics, SS):
+
+::
+
+    htree_launch_u_partition2        345     0     441.4     485.9     666.9     287.4      -2.4
+    htree_launch_u_partition1        345     5     488.1     501.4     607.1     275.2     +13.1
+    Insertion delay, slow: 666.9 ps (limit 590)
+    Skew, slow, spine registers and partition mean: 225.5 ps (limit 100)
+    Worst slow-corner slew: register clock pins 116.9 ps, other tree pins 494.7 ps
+    slow    setup WNS     -0.2  TNS       -0.2  hold WNS     13.4  TNS        0.0
+    fast    setup WNS    326.2  TNS        0.0  hold WNS    -58.7  TNS     -644.6
+
+The means of every tree stay within 31 ps of each other, so a few launch
+registers of u_partition2's and u_partition1's trees sit far from their
+arms, behind a tree net whose slew reads 494.7 ps. They were not yet
+found by name.
+
+6 Not Checked
 =============
 
 T14 has no routed database, so no sign-off run, flat timing, scan

@@ -20,8 +20,10 @@ first layout with that RTL, run T14, placed and routed globally with met
 timing, but its detailed routing did not converge at the spine's south
 edge, where its port buffers had crowded the read data pins
 (`runs/t14_top_registered_crossing.rst`); the flow now buffers the ports
-before global placement, and run T15 lays the top out again. The
-figures of the top below still
+before global placement. Its second layout, run T15, placed at +4.7 ps
+and halved the cells at that edge, but a few launch registers of its
+partition trees came late in the tree stage (insertion delay 666.9 ps
+against 590 ps). The figures of the top below still
 come from run T13g and its sign-off run S10 (SIGNOFF OPEN, 25 checks pass),
 on the RTL before the change: setup missed by 30.0 ps at SS on one merge
 multiplier stage that crossed the channel, 8 pins over the slew limit and
@@ -165,6 +167,12 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
   all at the spine's south edge, where 939 port buffers had been packed
   under the read data pins. The ports are now buffered before global
   placement into the placement groups (`flow/scripts/asu_top_port_buffers.tcl`).
+  Run T15 with that fix placed at +4.7 ps of setup at SS, but its tree
+  stage read an insertion delay of 666.9 ps against 590 ps and 225.5 ps
+  between the spine's registers and the partitions' mean, from a few
+  launch registers of u_partition2's and u_partition1's trees behind a
+  tree net at 494.7 ps of slew, with hold at FF -58.7 ps after the
+  stage's repair. Those registers are not yet found by name.
   Global placement holds the spine's cells in the strip and the port
   registers in the hub by regions that are released before repair
   (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
