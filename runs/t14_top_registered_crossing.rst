@@ -123,7 +123,11 @@ of the tree script's own report (placement parasitics, SS):
 The means of every tree stay within 31 ps of each other, so a few launch
 registers of u_partition2's and u_partition1's trees sit far from their
 arms, behind a tree net whose slew reads 494.7 ps. They were not yet
-found by name.
+found by name. Global routing then ended with no overflow; its repair
+inserted 312 buffers on 222 slew nets, left setup at +1.2 ps and brought
+hold to +3.6 ps at worst (``u_spine/u_scan_pins/partition_scan_in[21]``,
+short of the 15 ps margin). Detailed routing of T15 was not started in
+this session.
 
 6 Not Checked
 =============

@@ -172,7 +172,9 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
   between the spine's registers and the partitions' mean, from a few
   launch registers of u_partition2's and u_partition1's trees behind a
   tree net at 494.7 ps of slew, with hold at FF -58.7 ps after the
-  stage's repair. Those registers are not yet found by name.
+  stage's repair. Those registers are not yet found by name. T15's global
+  routing ended with no overflow at +1.2 ps setup and +3.6 ps hold, and
+  its detailed routing has not run.
   Global placement holds the spine's cells in the strip and the port
   registers in the hub by regions that are released before repair
   (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
