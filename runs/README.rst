@@ -385,6 +385,17 @@ flow of each run are given in its record.
      - 56,588
      - 118,399
      - ``t14_top_registered_crossing.rst``
+   * - T15
+     - top
+     - global routing; the tree missed insertion delay (666.9 ps)
+     - +1.2 (global route)
+     - 0
+     - +3.6 (global route)
+     - 0
+     - not run
+     - not counted
+     - not recorded
+     - ``t14_top_registered_crossing.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at
