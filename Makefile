@@ -67,6 +67,9 @@ signoff-early: partition-place top-synth
 SIGNOFF_TARGETS = signoff-partition signoff-top check-scan check-xcheck check-flat check-cells check-final-floorplan \
                   handoff
 SIGNOFF_JOBS  ?= 4
+# The closing run records its figures in runs/signoff.csv (commit them with
+# its results); SIGNOFF_RECORD= compares with the recorded figures instead.
+SIGNOFF_RECORD ?= --record
 SIGNOFF_STEPS  = build/signoff-steps
 
 # $(1) target, $(2) commands joined by &&
@@ -106,10 +109,10 @@ signoff-table:
 	echo "make signoff: every target passed"
 
 signoff-partition: partition-final
-	$(call signoff_step,$@,signoff run signoff/asu_partition.toml -j 4)
+	$(call signoff_step,$@,signoff run signoff/asu_partition.toml -j 4 $(SIGNOFF_RECORD))
 
 signoff-top: top-final partition-views
-	$(call signoff_step,$@,signoff run signoff/asu_top.toml -j 8)
+	$(call signoff_step,$@,signoff run signoff/asu_top.toml -j 8 $(SIGNOFF_RECORD))
 
 # Own checks of the final layouts
 check-scan: partition-final top-final
