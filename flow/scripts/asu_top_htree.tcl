@@ -487,6 +487,22 @@ foreach iterm $sinks {
 }
 puts "asu_top_htree: $cloned clock gate copies for at most $clone_limit registers a gate"
 
+# A launch register hangs from its partition's arm only where it lies
+# beside that partition, within the partition's rows and half a channel
+# beyond. The placer puts some far off: in run T15 the scan-chain
+# registers of u_partition2 stood at the north edge (y 346 to 355 um,
+# the chain ports' pins) and two read-data registers of u_partition1 at
+# the south edge, 200 to 270 um from their taps. Hung from the arm, they
+# came 120 to 180 ps after the partitions' registers (insertion 666.9 ps
+# against 590) behind a tree wire of 494.7 ps slew. Such a register is
+# clocked from its region's tree instead, which the tree stage balances
+# to the partitions' mean as well.
+set ::htree_launch_margin [expr {[$block getDbUnitsPerMicron] * 5}]
+proc htree_beside_partition {name y} {
+    set box [[[ord::get_db_block] findInst $name] getBBox]
+    return [expr {$y >= [$box yMin] - $::htree_launch_margin && $y <= [$box yMax] + $::htree_launch_margin}]
+}
+
 set counts [dict create]
 foreach iterm $sinks {
     set inst [$iterm getInst]
@@ -506,11 +522,15 @@ foreach iterm $sinks {
         htree_size_gate $inst
         set net [htree_start $side $region gated]
         dict incr counts "gates, $region $side"
-    } elseif {[dict exists $launch_owner [$inst getName]] && ![dict exists $shared_launch [$inst getName]]} {
+    } elseif {[dict exists $launch_owner [$inst getName]] && ![dict exists $shared_launch [$inst getName]]
+              && [htree_beside_partition [dict get $launch_owner [$inst getName]] $y]} {
         set owner [dict get $launch_owner [$inst getName]]
         set net [dict get $launch_net $owner]
         dict incr counts "registers launching into $owner"
     } else {
+        if {[dict exists $launch_owner [$inst getName]] && ![dict exists $shared_launch [$inst getName]]} {
+            dict incr counts "registers launching into [dict get $launch_owner [$inst getName]], placed away from it"
+        }
         set net [htree_start $side $region free]
         dict incr counts "registers, $region $side"
     }
