@@ -99,10 +99,13 @@ export POST_CTS_TCL           = flow/scripts/asu_top_cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export ASU_SDC                = $(SDC_FILE)
 export ASU_PARTITION_CLOCK    = $(VIEWS)/asu_partition_clock.tcl
-# Leaf clusters of at most 12 registers within 30 um: with the builder's
+# Leaf clusters of at most 10 registers within 20 um: with the builder's
 # own sizes, leaves of 13 to 22 registers had up to 94 ps of slew at SS
-# (T5 layout, against 60 ps at TT at sign-off).
-export CTS_ARGS              ?= -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 30
+# (T5 layout, against 60 ps at TT at sign-off), and at 12 within 30 um
+# nine registers of a hub leaf read up to 61.3 ps at TT on placement
+# parasitics (run T16b; one leaf pin of T13g read 71.4 ps so and 85.8 ps
+# extracted).
+export CTS_ARGS              ?= -sink_clustering_enable -sink_clustering_size 10 -sink_clustering_max_diameter 20
 export HOLD_SLACK_MARGIN      = 15
 export ASU_ROUTING_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 

@@ -403,14 +403,36 @@ proc htree_size_gate {inst} {
     $inst swapMaster $master
 }
 
+# Halves a list of {x y ...} items along the wider side of their spread
+# until each part has at most limit items within size.
+proc htree_split {items limit size} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] <= $limit && max($dx, $dy) <= $size} {
+        return [list $items]
+    }
+    set items [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
+    set half [expr {[llength $items] / 2}]
+    return [concat [htree_split [lrange $items 0 [expr {$half - 1}]] $limit $size] \
+        [htree_split [lrange $items $half end] $limit $size]]
+}
+
 # A gate with many registers is cloned, so that each copy drives at most
 # clone_limit registers near it without a tree of its own. Behind one gate
 # and its tree, the packet parser's entries (65 registers) and the result
 # register (136) came 64 to 87 ps after the partitions' registers, with
 # every other gate of the hub padded to them (T5 layout, this script).
-# Each copy takes the gate's enable and test enable, and the registers are
-# shared out in order along the wider side of their spread.
+# Each copy takes the gate's enable and test enable. The registers are
+# halved along the wider side of their spread until each share has at
+# most clone_limit registers within clone_span. With the result
+# registers in the spine strip, 16 registers of one gate spread over up
+# to 54 um of the strip's height, and their clock pins read up to 84.9 ps
+# of slew at TT on placement parasitics (limit 60; run T16, 230 pins over
+# 60 ps, against one in T13g with the same gates in the hub).
 set clone_limit 16
+set ::htree_clone_span [expr {14 * $dbu}]
 proc htree_clone_gate {inst limit} {
     set block [ord::get_db_block]
     set output [[$inst findITerm GCLK] getNet]
@@ -428,22 +450,17 @@ proc htree_clone_gate {inst limit} {
         }
         lappend loads [concat [htree_center [$iterm getBBox]] [list $iterm]]
     }
-    set copies [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {![llength $loads]} {
+        return {}
+    }
+    set groups [htree_split $loads $limit $::htree_clone_span]
+    set copies [llength $groups]
     if {$copies <= 1} {
         return {}
     }
-    set xs [lmap load $loads {lindex $load 0}]
-    set ys [lmap load $loads {lindex $load 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set loads [lsort -integer -index $axis $loads]
-    set size [expr {([llength $loads] + $copies - 1) / $copies}]
     set clones {}
     for {set copy 0} {$copy < $copies} {incr copy} {
-        set group [lrange $loads [expr {$copy * $size}] [expr {($copy + 1) * $size - 1}]]
-        if {![llength $group]} {
-            break
-        }
+        set group [lindex $groups $copy]
         if {$copy == 0} {
             set gate $inst
         } else {
@@ -617,20 +634,7 @@ dict for {side trees} $start {
 # and each group has a buffer of its own on the tree's net, so no tree
 # builder works on them. Built by CTS over the gates, the hub's gated tree
 # drove its gates with up to 191 ps of slew at SS (T5 layout, this
-# script).
-proc htree_split {items limit size} {
-    set xs [lmap item $items {lindex $item 0}]
-    set ys [lmap item $items {lindex $item 1}]
-    set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $limit && max($dx, $dy) <= $size} {
-        return [list $items]
-    }
-    set items [lsort -integer -index [expr {$dx >= $dy ? 0 : 1}] $items]
-    set half [expr {[llength $items] / 2}]
-    return [concat [htree_split [lrange $items 0 [expr {$half - 1}]] $limit $size] \
-        [htree_split [lrange $items $half end] $limit $size]]
-}
+# script). The groups are made by htree_split, above.
 
 set group_cell BUFx4f_ASAP7_75t_L
 set group_limit 6
