@@ -78,9 +78,14 @@ export POST_GLOBAL_PLACE_TCL = flow/scripts/asu_scan_stitch.tcl
 # it; before design repair it is made soft, so that buffers may go there.
 export PRE_RESIZE_TCL        = flow/scripts/asu_top_channel_open.tcl
 export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
-# No wire bound of its own: the stock repair before it already puts
-# repeaters on the long wires (644 in run T14), many of them over the
-# partitions, where the legalizer has to carry them to the nearest rows.
+# Wire bound of the placement repair, from M2's RC as at the partition
+# (asu_place_repair.tcl). The stock repair before it already puts
+# repeaters on the long wires (644 in run T14), and each slew pin of S10
+# was the far end of a long wire from one of them. With the bound, run
+# T17 inserted 465 buffers on 434 nets (314 long wires), its placement
+# read +4.7 ps of setup at SS as T15's did, and global routing's repair
+# needed 179 buffers on 113 nets instead of 308 on 222 (T16).
+export ASU_MAX_WIRE_LENGTH   = 130
 
 # Design repair puts some buffers of long nets over the partitions. With
 # the east channel closed to cells, two of them lay 25 um from a legal
