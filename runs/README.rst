@@ -396,6 +396,39 @@ flow of each run are given in its record.
      - not counted
      - not recorded
      - ``t14_top_registered_crossing.rst``
+   * - T16
+     - top
+     - global routing (T15's placement, launch registers beside their partition)
+     - +1.0 (global route)
+     - 0
+     - +15.0 (margin, global route)
+     - 0
+     - not run
+     - not counted
+     - not recorded
+     - ``t16_top_tree_launch.rst``
+   * - T16b
+     - top
+     - tree stage (gate copies by spread)
+     - +1.6 (after the tree)
+     - 0
+     - +6.2 (after the tree)
+     - not run
+     - not run
+     - not counted
+     - not recorded
+     - ``t16_top_tree_launch.rst``
+   * - T17
+     - top
+     - global routing (wire bound in placement repair); detailed routing trial
+     - +0.4 (global route)
+     - 0
+     - +15.0 (margin, global route)
+     - 0
+     - see record
+     - not counted
+     - not recorded
+     - ``t16_top_tree_launch.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at

@@ -90,3 +90,40 @@ tree (``clkbuf_leaf_17_hub_clk_north``, BUFx24, 12 registers of
 ``u_spine/u_notch_pins``). The leaf clusters go from at most 12 registers
 within 30 um to at most 10 within 20 um (``CTS_ARGS`` in the top's
 configuration).
+
+4 Run T17: Wire Bound in Placement Repair
+=========================================
+
+Sign-off S10 found its slew pins at the far ends of long wires from
+buffers of the stock placement repair. The top's placement repair now
+bounds wires to 130 um as the partition's does (``ASU_MAX_WIRE_LENGTH``
+in the top's configuration, from M2's RC, ``asu_place_repair.tcl``). T17
+ran the detailed placement step and its repair again from T15's resized
+database, then the tree stage with both changes above and global
+routing, against P12's views.
+
+=================================  ==================  ==================
+Figure                             T16 (T16b tree)     T17
+=================================  ==================  ==================
+Repair buffers, placement          none of its own     465 on 434 nets
+                                                       (314 long wires)
+Setup at SS, placed                +4.7 ps (T15)       +4.7 ps
+Legalized HPWL                     491,443 um (T15)    500,413 um
+Insertion delay, tree report       524.1 ps            520.4 ps
+Skew to the partitions' mean       69.6 ps             55.5 ps
+Clock pins over 60 ps at TT        9, worst 61.3 ps    0, worst 59.1 ps
+Setup / hold after the tree        +1.6 / +6.2 ps      -1.3 / +8.5 ps
+Global-route overflow              0 (9 extra iter.)   0 (16 extra iter.)
+Global-route repair, slew and cap  308 on 222 nets     179 on 113 nets
+Hold buffers at global route       272                 189
+Setup after global-route repair    +1.0 ps             +0.4 ps
+Hold after global-route repair     at the 15 ps        at the 15 ps
+                                   margin              margin
+=================================  ==================  ==================
+
+(T16's global-route column is T16's own, with the T16 tree.) The figures
+come from the flow's logs and the tree script's reports, on placement and
+global-routing parasitics; the TT clock-pin counts from a session with
+TT Liberty and placement parasitics on ``4_cts.odb``. With these changes
+committed (commits 584ec62, 7daa5cc, ec8f3d9), the closing run builds the
+top from synthesis.
