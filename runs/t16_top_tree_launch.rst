@@ -127,3 +127,29 @@ global-routing parasitics; the TT clock-pin counts from a session with
 TT Liberty and placement parasitics on ``4_cts.odb``. With these changes
 committed (commits 584ec62, 7daa5cc, ec8f3d9), the closing run builds the
 top from synthesis.
+
+5 T17 Detailed Routing Trial
+============================
+
+T17's detailed routing ran on 6 threads beside the closing run's
+partition routing (``oom_score_adj`` 1000, later at nice 19) and was
+stopped in its seventh iteration, to free the cores for the closing
+run's top. Violations by iteration:
+
+=========  ==========  ==========
+Iteration  T17         T14
+=========  ==========  ==========
+0          14,530      17,033
+1           1,424       2,890
+2             851       1,865
+3              88       1,084
+4              62         966
+5              62         908
+=========  ==========  ==========
+
+Of T17's 62 at the fifth iteration (its DRC report), 49 lie at the
+spine's south edge (x 160 to 180 um, y 0 to 10 um): shorts and spacing on
+M2 between the read-data port nets and their neighbours, the place where
+T14 stuck. The top's configuration now ends detailed routing after 20
+iterations (``DETAILED_ROUTE_END_ITERATION``), so that such a remainder
+ends the stage and stands in the routing check.
