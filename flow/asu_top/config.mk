@@ -131,13 +131,18 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_
 # runs again, for slew and hold on global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
-# Detailed routing ends after 20 iterations, clean or not, instead of the
+# Detailed routing ends after 12 iterations, clean or not, instead of the
 # platform's 64. Run T14 stayed at 767 to 908 violations from the fifth
 # iteration on, each iteration some minutes more; run T17 (the placement
 # of this flow byte for byte) read 14,530, 1,424, 851, 88, 62 and 62 in
 # its first six, 49 of them at the spine's south edge under the read data
-# pins. What is left at the end stands in the routing check.
-export DETAILED_ROUTE_END_ITERATION = 20
+# pins. Where violations are left, the hook after routing routes the
+# nets around them again, one round of at most 6 iterations
+# (asu_top_route_eco.tcl); what is left then stands in the routing check.
+export DETAILED_ROUTE_END_ITERATION = 12
+export POST_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_eco.tcl
+export ASU_ECO_ROUNDS      = 1
+export ASU_ECO_ITERATIONS  = 6
 
 # Design repair keeps a margin under the SDC's 320 ps slew and the
 # Liberty capacitance limits: routed without repair, 773 pins came over
