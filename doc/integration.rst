@@ -181,8 +181,8 @@ Ready latency of ``res`` (``res_ready`` in      4
 cycle c allows a row in cycle c + 4)
 ==============================================  ===========
 
-The RTL of runs P11 and T13g gives ``res`` a ready latency of 2 cycles, so
-the delivered netlist and views have that latency, not the one above.
+The netlists and views of the closing run S11 (runs P13 and T18) are built
+from this RTL and have these numbers.
 
 5 Scan
 ======

@@ -252,7 +252,11 @@ axis to the root at the centre of the four taps. The tree is symmetric in
 wire length, layer and buffer size, so that the four tap arrivals stay
 within 15 ps. The spine's registers hang from the tree through trees
 whose insertion delay matches the partitions' own, and the spine registers
-that launch into a partition branch from that partition's arm.
+that launch into a partition branch from that partition's arm where they
+lie beside it (within its rows and 5 um beyond). A launching register
+placed elsewhere, such as a scan-chain register at the north pins for a
+south partition, hangs from its region's tree, since the arm's tree
+reached such registers 120 to 180 ps late (run T15).
 
 The spine's registers are grouped by place into 13 trees. The trees of the
 spine between the partitions, of the channels and of the launching
@@ -261,11 +265,13 @@ and more of wire from the branch points, and its trees, hung from there,
 came 83 to 148 ps after the partitions' registers (run T6). The hub's four
 trees therefore start from the feed at the root, through one small buffer,
 and reach the hub through repeaters along the east channel. The tree
-builder builds the ungated trees, in leaf clusters of at most 12 registers
-within 30 um.
+builder builds the ungated trees, in leaf clusters of at most 10 registers
+within 20 um.
 
-Each clock gate with more than 16 registers is copied, so that every copy
-drives at most 16 registers near it without a tree of its own. The gates of
+Each clock gate is copied where its registers are more than 16 or spread
+over more than 14 um, so that every copy drives at most 16 registers
+within 14 um without a tree of its own (the register clock pins' slew
+limit of 60 ps at TT). The gates of
 a gated tree are grouped by place, at most six within 40 um, each group
 behind a buffer of its own. Delay buffers then pad each ungated tree at its
 start and each gate at its clock input towards the partitions' mean
@@ -275,26 +281,25 @@ latency from its timing views.
 The clock budgets are listed below with the measured figures of the runs
 named (``runs/``).
 
-The figures of run T11 come from the tree script's own report on the top
-after the tree (placement parasitics) and from flat timing of the routed
-top with both levels' extracted parasitics (``make flat-timing``), at SS;
-the partition's latency is the mean of its registers in its timing view of
-run P9.
+The figures of run T18 (the top of the closing run S11,
+``runs/s11_closing_run.rst``) come from the tree script's own report after
+the tree (placement parasitics, the tree's wires at M5's RC); the
+partition's latency is the mean of its registers in its routed timing
+view of run P13. The routed figures through both levels come from flat
+timing of the closing run (``make flat-timing``, both levels' extracted
+parasitics), in ``runs/s11_closing_run.rst``.
 
 ==================================  ===========  =========  ==========================
-Item                                Limit        Plan       Measured at SS
+Item                                Limit        Plan       Measured at SS, T18
 ==================================  ===========  =========  ==========================
-Tap arrival spread                  15 ps        0          1.6 ps after the tree;
-                                                            29.3 ps routed, flat (T11)
-Insertion delay, pin to any sink    590 ps       370 ps     557.2 ps after the tree;
-                                                            588.2 ps routed, flat (T11)
-Skew through the hierarchy          100 ps                  69.8 ps after the tree
+Tap arrival spread                  15 ps        0          0.2 ps after the tree
+Insertion delay, pin to any sink    590 ps       370 ps     520.4 ps after the tree
+Skew through the hierarchy          100 ps                  55.5 ps after the tree
                                                             (spine registers against
-                                                            the partitions' mean);
-                                                            170.6 ps routed, flat (T11)
-Port to taps                                     120 ps     261.8 to 263.4 ps after
-                                                            the tree (T11)
-Tap to partition registers                       250 ps     241.8 ps mean (P9 views)
+                                                            the partitions' mean)
+Port to taps                                     120 ps     260.1 to 260.2 ps after
+                                                            the tree
+Tap to partition registers                       250 ps     228.2 ps mean (P13 views)
 ==================================  ===========  =========  ==========================
 
 The path to the taps is longer than planned, since the die is larger than

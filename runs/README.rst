@@ -429,6 +429,28 @@ flow of each run are given in its record.
      - not counted
      - not recorded
      - ``t16_top_tree_launch.rst``
+   * - P13
+     - partition
+     - routed in the closing run S11, sign-off S11: SIGNOFF PASS
+     - +14.5
+     - 0
+     - +7.3
+     - 0
+     - 0 router violations, deck clean
+     - 84,907 (6 macros apart)
+     - 13,459
+     - ``s11_closing_run.rst``
+   * - T18
+     - top
+     - closing run S11, from synthesis; see its record for the stage reached
+     - see record
+     - see record
+     - see record
+     - 0
+     - see record
+     - not counted
+     - not recorded
+     - ``s11_closing_run.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at

@@ -39,3 +39,43 @@ routing reads. Every stage therefore ran once, on what commit 4e2dd64
 gives it. The top's placement came out byte for byte that of run T17
 (the same SHA-1 of ``3_5_place_dp.odb`` in both logs), so T17's
 detailed-routing trial foretold this run's first iterations.
+
+2 Partition: Run P13 and Its Sign-off
+=====================================
+
+The partition's stages, from the ORFS logs of the clone (minutes):
+
+=====================  =======  =====================================
+Stage                  Minutes  Ended
+=====================  =======  =====================================
+Synthesis                  6.1  05:05
+Floorplan                  2.6  05:09
+Placement                 19.5  05:29 (placed views 05:31)
+Tree                       7.1  05:36
+Global routing            22.3  05:58
+Detailed routing          92.9  07:31, 0 violations
+Fill                       1.7  07:33
+Final stage and its ECO   17.1  07:50 (140 slew swaps)
+GDS                        0.8  07:51
+Routed views               4.8  07:56, one corner a session
+Sign-off                  77.4  09:14
+=====================  =======  =====================================
+
+Detailed routing took 93 minutes against P12's 67, beside run T17's
+routing trial on 6 more threads. Every stage up to the tree wrote the
+same database as P12's (the same SHA-1 of ``4_1_cts.odb``); global
+routing's database differs in its hash, and detailed routing began at
+the same 20,842 violations and ended clean as P12's did.
+
+``signoff run signoff/asu_partition.toml -j 4 --record``::
+
+    SIGNOFF PASS asu_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal sign-off S9's on P12 to the last digit, and the
+partition's rows of ``runs/signoff.csv`` that it wrote are unchanged:
+setup +14.5 / +279.2 / +418.1 ps and hold +15.2 / +12.4 / +7.3 ps at SS /
+TT / FF (both modes), 0 slew pins (worst 311.5 ps at SS), register clock
+pins at most 49.96 ps at TT, port skew 14.7 ps, routing with 0 router
+violations, the DRC deck clean on its windows, IR drop 0.72%, 75.9 mW,
+mutants 96.7% / 90.0%, coverage 100% / 100%, gate simulation 22 of 22,
+bench 638 cycles a block, 84,907 placed cells, die 27,398 um2 at 51.8%.

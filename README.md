@@ -9,27 +9,25 @@ partitions (`asu_partition`, one per bank group) around a spine
 (`asu_spine`), with 24 two-port register-file macros, one clock of 1.0 GHz
 and full scan, in ASAP7.
 
-The block is not signed off. The partition is signed off on its own: its
-routed layout of run P12 gives SIGNOFF PASS in the whole sign-off run S9
-(`runs/p12_partition_fanout_gates.rst`), with setup +14.5 ps and hold
-+7.3 ps at worst, no pin over the slew limit and a clean DRC deck. The
-top's RTL now crosses the east channel from register to register, with the
-hub under the notch holding the notch-side port registers alone and the
-merge whole in the spine strip (Morioka-ASU Specification, section 6). Its
-first layout with that RTL, run T14, placed and routed globally with met
-timing, but its detailed routing did not converge at the spine's south
-edge, where its port buffers had crowded the read data pins
-(`runs/t14_top_registered_crossing.rst`); the flow now buffers the ports
-before global placement. Its second layout, run T15, placed at +4.7 ps
-and halved the cells at that edge, but a few launch registers of its
-partition trees came late in the tree stage (insertion delay 666.9 ps
-against 590 ps). The figures of the top below still
-come from run T13g and its sign-off run S10 (SIGNOFF OPEN, 25 checks pass),
-on the RTL before the change: setup missed by 30.0 ps at SS on one merge
-multiplier stage that crossed the channel, 8 pins over the slew limit and
-one register clock pin at 85.8 ps at TT. Neither level has yet been built
-whole by one `make signoff` run from a clean checkout.
-The open items are listed in `signoff/pending` and below.
+The block is not signed off. The closing `make signoff` run S11
+(`runs/s11_closing_run.rst`) rebuilds both levels from a fresh clone with
+an empty `build/`, on the flow of commit dc9be36. Its partition (layout
+run P13) gives SIGNOFF PASS in its whole sign-off run: setup +14.5 ps and
+hold +7.3 ps at worst, no pin over the slew limit, register clock pins at
+most 49.96 ps at TT, IR drop 0.72% and a clean DRC deck, the same figures
+as run P12 and sign-off S9 to the last digit. Its top (layout run T18)
+has the RTL that crosses the east channel from register to register
+(Morioka-ASU Specification, section 6) and the tree stage's new rules for
+launch registers and clock-gate copies; its tree reads an insertion delay
+of 520.4 ps and 55.5 ps between the spine's registers and the partitions'
+mean, and its placement and tree are byte for byte those of run T17
+(`runs/t16_top_tree_launch.rst`), whose detailed-routing trial stood at 62
+violations after six iterations, 49 of them at the spine's south edge.
+At this revision the closing run's top was in detailed routing, at T17's counts so far (14,530 and 1,424 violations in its first two iterations), and its sign-off had not begun. The top's figures in the table below therefore still come
+from run T13g and its sign-off run S10 on the RTL before the change
+(SIGNOFF OPEN: setup missed by 30.0 ps at SS, 8 slew pins, one clock pin
+at 85.8 ps at TT). The open items are listed in `signoff/pending` and
+below.
 
 ![Routed top, run T13g, with the partitions of run P11](runs/top_layout.png)
 
@@ -56,45 +54,45 @@ the registered crossing, so the merge still lies partly in the hub.
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-Partition figures come from the whole sign-off run S9 on the routed
-partition of run P12 (`runs/p12_partition_fanout_gates.rst`), laid out
-from synthesis with the flow of commit 2f8cc9c (its netlist byte for byte
-that of this tree's partition RTL). Top figures come from the whole sign-off run S10 on run T13g
-(`runs/t13_top_timing_eco.rst`): the routed top of run T12n (flow of
-commit af0ff92 through routing, against P11's views) with the final stage
-of commit 73dbc2c, whose swaps mend setup and hold. The flat timing, scan,
-cell-mix and floorplan figures come from the project's checks on that
-layout with P11's final partition. Figures with placement parasitics are
-marked.
+Partition figures come from the closing run S11: its sign-off of the
+partition of layout run P13, built from synthesis in a fresh clone
+(`runs/s11_closing_run.rst`), whose figures equal those of sign-off S9 on
+run P12. Top figures still come from the whole sign-off run S10 on run
+T13g (`runs/t13_top_timing_eco.rst`), on the RTL before the registered
+crossing: the routed top of run T12n (flow of commit af0ff92 through
+routing, against P11's views) with the final stage of commit 73dbc2c. The
+flat timing, scan, cell-mix and floorplan figures come from the project's
+checks on that layout with P11's final partition. Figures with placement
+parasitics are marked.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S9 | met |
-| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S9 | met |
+| Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S11 (P13) | met |
+| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S11 (P13) | met |
 | Setup and hold, top, SS / TT / FF | WNS >= 0 | setup -30.0 / +105.9 / +156.5 ps (2 endpoints at SS), hold +4.3 / +9.2 / +5.8 ps, both modes (T12n, S8: setup -60.5 ps, hold -5.7 ps) | S10 | setup missed |
 | Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +413.5 / +117.4 ps, partition to spine +421.1 / +54.4 ps, `pt` paths +670.7 / +54.7 ps; whole design SS -30.0 / +4.3 ps (the merge stage, and -12.5 ps from `scan_in[8]` to a partition scan input), FF +144.0 / +5.8 ps; shift mode hold +4.3 / +5.8 ps | `make flat-timing` on T13g | boundary met, design setup missed |
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival; sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
-| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S9, bench `+test=workload` | met |
-| Cells per partition | planned about 80,000 (corrected at the first synthesis), ceiling 160,000 | 79,463 synthesized, 84,913 routed | P12, S9 | met |
+| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S11, bench `+test=workload` | met |
+| Cells per partition | planned about 80,000 (corrected at the first synthesis), ceiling 160,000 | 79,463 synthesized, 84,907 placed and routed | P13, S11 | met |
 | Cells of the spine | planned about 44,000 (corrected at the first synthesis), ceiling 88,000 | 43,720 synthesized, 54,267 routed | T12n, T13g | met |
-| Partition utilization | 52% | 52% routed (design area 13,459 um2) | P12, S9 | met |
+| Partition utilization | 52% | 52% routed (design area 13,459 um2) | P13, S11 | met |
 | Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on the T13g final | met |
 | SLVT share | <= 32% of cells | partition 17.5%, top 13.2%, design 16.9% | `flow/checks/asu_cell_mix.tcl`, P11 and T13g | met |
 | Hold buffers | < 10% of cell area | partition 5.2% (8,475 buffers), top 8.1% (6,163), design 5.6% | `flow/checks/asu_cell_mix.tcl`, P11 and T13g | met |
 | Insertion delay | <= 590 ps | flat 495.5 ps at SS, 326.3 ps at FF | `make flat-timing` on T13g | met |
 | Skew through the hierarchy | <= 100 ps | flat 171.6 ps setup, 156.4 ps hold at SS; 115.7 / 101.0 ps at FF; arrival spread over every register and macro clock pin 75.3 ps at SS | `make flat-timing` on T13g | missed |
 | H-tree tap arrival spread | <= 15 ps | flat 8.3 ps at SS, 6.5 ps at FF (T11: 29.3 ps, trunk routed as a chain) | `make flat-timing` on T13g | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S9 `clocks`); top 85.8 ps at 1 of 7,825 register clock pins, `u_spine/partition_rd_data[23]` (S10, T12n's tree); the committed tree stage passes on T13b | S9, S10 | top missed |
-| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S9; S7 had 30 pins at FF on the loads of one buffer); top 8 pins over at SS and TT, 7 at FF, worst 434.4 ps (S10) | S9, S10 | top missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S9); top 1.22% (8.51 mV), fed over 26 M9 pin shapes on each rail (S10; T11 4.43%) | S9, S10 | met |
-| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S9); top: drc passes (353 of 1,764 windows, 160,657 markers in 17 stock-block rules not judged), LVS by tracing and routing pass, 0 router violations (S10) | S9, S10 | met |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top 85.8 ps at 1 of 7,825 register clock pins, `u_spine/partition_rd_data[23]` (S10, T12n's tree); the committed tree stage passes on T13b | S11, S10 | top missed |
+| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11 and S9; S7 had 30 pins at FF on the loads of one buffer); top 8 pins over at SS and TT, 7 at FF, worst 434.4 ps (S10) | S11, S10 | top missed |
+| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top 1.22% (8.51 mV), fed over 26 M9 pin shapes on each rail (S10; T11 4.43%) | S11, S10 | met |
+| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: drc passes (353 of 1,764 windows, 160,657 markers in 17 stock-block rules not judged), LVS by tracing and routing pass, 0 router violations (S10) | S11, S10 | met |
 | Top sign-off | every check | S10: SIGNOFF OPEN, 25 checks pass; slack, electrical and clocks open under their rows; levels open on the partition | S10 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S9); top 86.7% / 75.0% (26 of 30, 15 of 20; S10), its 9 survivors worked through as equivalent in `tests/README.rst` | S9, S10 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S9); top 100% / 99.9% (S10) | S9, S10 | met |
-| Gate simulation | every run | 22 of 22 at the partition (S9) and at the top (S10) | S9, S10 | met |
-| RTL against the final netlist | proof or random runs | partition passes (S9); top passes (S10) | S9, S10 | met |
+| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top 86.7% / 75.0% (26 of 30, 15 of 20; S10), its 9 survivors worked through as equivalent in `tests/README.rst` | S11, S10 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top 100% / 99.9% (S10) | S11, S10 | met |
+| Gate simulation | every run | 22 of 22 at the partition (S11) and at the top (S10) | S11, S10 | met |
+| RTL against the final netlist | proof or random runs | partition passes (S11); top passes (S10) | S11, S10 | met |
 | Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (P11); top 40 chains, 52,001 scan flops, pass (T13g) | `tests/scan/run_scan.sh` | met |
 | Four-state reset check | no unknown control output | pass, 1,034 cycles after reset | `make check-xcheck` on this tree | met |
 
@@ -136,7 +134,13 @@ budgets and views to the chip.
 
 `make signoff` runs `signoff-partition`, `signoff-top`, `check-scan`,
 `check-xcheck`, `check-flat`, `check-cells`, `check-final-floorplan` and
-`handoff`, each to its end, and fails if any failed. It has not yet run whole.
+`handoff`, each to its end, and fails if any failed. Its sign-off runs
+take `--record` (`SIGNOFF_RECORD`), so that the run's figures are written
+to `runs/signoff.csv`. Its first whole run, S11, is recorded with the
+time of each stage in `runs/s11_closing_run.rst`: from the start to the
+partition's SIGNOFF PASS took 4 h 15 min (detailed routing 93 min,
+sign-off 77 min), and the top's flow starts when the partition's routed
+views exist (3 h in).
 
 `.ci/run` starts `make ci-tests` beside `make ci-flow`, each as a parallel
 make. `ci-tests` runs `make test` and, at each level, one `signoff --only
@@ -154,11 +158,13 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
 
 ## Open items
 
-- No `make signoff` run has yet built both levels from a clean checkout.
-  Its targets now run side by side (`make signoff`, `SIGNOFF_JOBS`) and it
-  ends with a table of each target's status and minutes. Its length is
-  not measured; the stage times of runs P12 and T14 and of sign-off S9
-  add up to about six hours with the targets side by side.
+- The closing `make signoff` run S11 had not ended at this revision: the
+  partition passed, the top was in detailed routing. Its top reaches the
+  end of its flow about 6 h after the start and its sign-off takes about
+  70 minutes more (S10's drc alone 70 minutes), so the whole run needs
+  about 7.5 h on this machine, against the six hours that the closure
+  aims at. The top waits for the partition's routed views, since the
+  top's floorplan needs the routed abstract.
 - The top has no routed layout with the registered crossing yet, and its
   figures in the table are those of run T13g (S10) on the RTL before the
   change. Run T14 placed at +1.0 ps of setup at SS and after global
