@@ -136,13 +136,16 @@ export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
 # iteration on, each iteration some minutes more; run T17 (the placement
 # of this flow byte for byte) read 14,530, 1,424, 851, 88, 62 and 62 in
 # its first six, 49 of them at the spine's south edge under the read data
-# pins. Where violations are left, the hook after routing routes the
-# nets around them again, one round of at most 6 iterations
-# (asu_top_route_eco.tcl); what is left then stands in the routing check.
+# pins. What is left stands in the routing check. The hook after routing
+# reports it and can route the nets around each violation again
+# (asu_top_route_eco.tcl), but its rounds stay at 0: on a copy of T13g's
+# clean routing, 116 nets rerouted around two markers came back with 97
+# violations after the first iteration, and each further iteration of
+# that detailed_route on the whole die took 10 minutes and more.
 export DETAILED_ROUTE_END_ITERATION = 12
 export POST_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_eco.tcl
-export ASU_ECO_ROUNDS      = 1
-export ASU_ECO_ITERATIONS  = 6
+export ASU_ROUTE_ECO_ROUNDS      = 0
+export ASU_ROUTE_ECO_ITERATIONS  = 6
 
 # Design repair keeps a margin under the SDC's 320 ps slew and the
 # Liberty capacitance limits: routed without repair, 773 pins came over

@@ -3,10 +3,12 @@
 # ============================================================================
 # POST_DETAIL_ROUTE_TCL of the top. Where the router ends with violations
 # in its report, the wires of every net in a marker, and of every net
-# with a pin within ASU_ECO_HALO um of one, are destroyed and routed
+# with a pin within ASU_ROUTE_ECO_HALO um of one, are destroyed and routed
 # again from their guides by one more detailed_route on the routed
-# database, up to ASU_ECO_ROUNDS rounds of at most ASU_ECO_ITERATIONS
-# iterations each. A clean routing is left as it is. Run T17's routing stood at 62 violations in its fifth and sixth
+# database, up to ASU_ROUTE_ECO_ROUNDS rounds of at most
+# ASU_ROUTE_ECO_ITERATIONS iterations each. A clean routing is left as
+# it is. With no rounds set (the default) the hook only reports the
+# router's violations. Run T17's routing stood at 62 violations in its fifth and sixth
 # iterations, 49 of them shorts and spacings on M2 at the spine's south
 # edge, where the router reworks the same tiles round after round; wires
 # routed afresh around a marker give it other starting points.
@@ -100,17 +102,17 @@ proc asu_eco::nets {markers halo} {
 
 set asu_eco_report [file join $::env(REPORTS_DIR) 5_route_drc.rpt]
 set asu_eco_halo 1.0
-if {[info exists ::env(ASU_ECO_HALO)]} {
-    set asu_eco_halo $::env(ASU_ECO_HALO)
+if {[info exists ::env(ASU_ROUTE_ECO_HALO)]} {
+    set asu_eco_halo $::env(ASU_ROUTE_ECO_HALO)
 }
-set asu_eco_rounds 2
-if {[info exists ::env(ASU_ECO_ROUNDS)]} {
-    set asu_eco_rounds $::env(ASU_ECO_ROUNDS)
+set asu_eco_rounds 0
+if {[info exists ::env(ASU_ROUTE_ECO_ROUNDS)]} {
+    set asu_eco_rounds $::env(ASU_ROUTE_ECO_ROUNDS)
 }
-# The ECO's routing runs at most ASU_ECO_ITERATIONS iterations
-set asu_eco_iterations 8
-if {[info exists ::env(ASU_ECO_ITERATIONS)]} {
-    set asu_eco_iterations $::env(ASU_ECO_ITERATIONS)
+# The ECO's routing runs at most ASU_ROUTE_ECO_ITERATIONS iterations
+set asu_eco_iterations 6
+if {[info exists ::env(ASU_ROUTE_ECO_ITERATIONS)]} {
+    set asu_eco_iterations $::env(ASU_ROUTE_ECO_ITERATIONS)
 }
 set asu_eco_args {}
 set asu_eco_skip 0
@@ -127,7 +129,7 @@ foreach arg $::all_args {
 }
 lappend asu_eco_args -droute_end_iter $asu_eco_iterations
 set asu_eco_markers [asu_eco::markers $asu_eco_report]
-puts "asu_top_route_eco: [llength $asu_eco_markers] violations after detailed routing"
+puts "asu_top_route_eco: [llength $asu_eco_markers] violations after detailed routing, $asu_eco_rounds ECO rounds set"
 for {set asu_eco_round 1} {$asu_eco_round <= $asu_eco_rounds && [llength $asu_eco_markers]} {incr asu_eco_round} {
     set asu_eco_nets [asu_eco::nets $asu_eco_markers $asu_eco_halo]
     foreach net $asu_eco_nets {
@@ -139,25 +141,6 @@ for {set asu_eco_round 1} {$asu_eco_round <= $asu_eco_rounds && [llength $asu_ec
     puts "asu_top_route_eco: round $asu_eco_round, wires of [llength $asu_eco_nets] nets destroyed"
     file copy -force $asu_eco_report ${asu_eco_report}.before_eco_$asu_eco_round
     detailed_route {*}$asu_eco_args
-    # The ECO's routing runs at most ASU_ECO_ITERATIONS iterations
-set asu_eco_iterations 8
-if {[info exists ::env(ASU_ECO_ITERATIONS)]} {
-    set asu_eco_iterations $::env(ASU_ECO_ITERATIONS)
-}
-set asu_eco_args {}
-set asu_eco_skip 0
-foreach arg $::all_args {
-    if {$asu_eco_skip} {
-        set asu_eco_skip 0
-        continue
-    }
-    if {$arg eq "-droute_end_iter"} {
-        set asu_eco_skip 1
-        continue
-    }
-    lappend asu_eco_args $arg
-}
-lappend asu_eco_args -droute_end_iter $asu_eco_iterations
-set asu_eco_markers [asu_eco::markers $asu_eco_report]
+    set asu_eco_markers [asu_eco::markers $asu_eco_report]
     puts "asu_top_route_eco: round $asu_eco_round, [llength $asu_eco_markers] violations after it"
 }
