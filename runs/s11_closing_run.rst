@@ -10,7 +10,8 @@ Run S11: The Closing ``make signoff``
 ============
 
 ``make signoff`` ran in a fresh clone of the repository with ``build/`` a
-link to an empty folder, started at 04:59 UTC on commit 8c6beac. It
+link to an empty folder, started at 04:59 UTC on commit 8c6beac.
+ It
 builds the partition (layout run P13) and the top (layout run T18) from
 synthesis to GDS, runs ``signoff run`` on each level with ``--record``,
 and then the project's checks and the hand-off views, the targets side
@@ -27,16 +28,25 @@ Commit      Pulled at    Changes                                 The run was at
                          top's leaf clusters (``CTS_ARGS``)
 ec8f3d9     06:29        top placement repair wire bound         partition detailed routing
                          (``ASU_MAX_WIRE_LENGTH``)
-4e2dd64     08:51        top detailed routing iteration bound    top tree stage, just begun
-                         (``DETAILED_ROUTE_END_ITERATION``)
+4e2dd64     08:51        top detailed routing iteration bound    top tree stage (08:37 to
+                         (``DETAILED_ROUTE_END_ITERATION``)      08:52)
+dc9be36     08:57        bound 12, routing ECO hook after        top global routing
+                         detailed routing, one round
+606f7a6     10:39        ECO hook off by default (rounds 0)      top detailed routing, its
+                                                                 third iteration
 ==========  ===========  ======================================  ===========================
 
 The top's synthesis had ended at 05:35, before 7daa5cc and ec8f3d9; it
 reads neither ``CTS_ARGS`` nor ``ASU_MAX_WIRE_LENGTH``, and ORFS does not
 count the configuration file among synthesis inputs. The tree stage read
 the configuration before 4e2dd64, whose one setting only detailed
-routing reads. Every stage therefore ran once, on what commit 4e2dd64
-gives it. The top's placement came out byte for byte that of run T17
+routing reads. Detailed routing read the configuration of dc9be36 at its
+start (09:14) and sources the hook after routing at its end, from the
+file of 606f7a6: dc9be36 set ``ASU_ECO_ROUNDS`` to 1, which 606f7a6's
+hook no longer reads (its ``ASU_ROUTE_ECO_ROUNDS`` is unset there, so 0,
+as 606f7a6's configuration sets it), so the stage behaves as 606f7a6
+gives it. Every stage therefore ran once, on what commit 606f7a6 gives
+it. The top's placement came out byte for byte that of run T17
 (the same SHA-1 of ``3_5_place_dp.odb`` in both logs), so T17's
 detailed-routing trial foretold this run's first iterations.
 

@@ -11,7 +11,7 @@ and full scan, in ASAP7.
 
 The block is not signed off. The closing `make signoff` run S11
 (`runs/s11_closing_run.rst`) rebuilds both levels from a fresh clone with
-an empty `build/`, on the flow of commit dc9be36. Its partition (layout
+an empty `build/`, on the flow of commit 606f7a6. Its partition (layout
 run P13) gives SIGNOFF PASS in its whole sign-off run: setup +14.5 ps and
 hold +7.3 ps at worst, no pin over the slew limit, register clock pins at
 most 49.96 ps at TT, IR drop 0.72% and a clean DRC deck, the same figures
