@@ -89,3 +89,26 @@ pins at most 49.96 ps at TT, port skew 14.7 ps, routing with 0 router
 violations, the DRC deck clean on its windows, IR drop 0.72%, 75.9 mW,
 mutants 96.7% / 90.0%, coverage 100% / 100%, gate simulation 22 of 22,
 bench 638 cycles a block, 84,907 placed cells, die 27,398 um2 at 51.8%.
+
+3 The Routing ECO Hook
+======================
+
+``flow/scripts/asu_top_route_eco.tcl`` runs after the top's detailed
+routing (``POST_DETAIL_ROUTE_TCL``). It reads the router's final report
+and, with ``ASU_ROUTE_ECO_ROUNDS`` above 0, destroys the wires of the
+nets in each marker and of every net with a pin within 1 um of one, and
+routes them again by one more ``detailed_route``. Its parser was checked
+on T17's fifth-iteration report (62 markers, 960 nets within the halo),
+on an empty report (0 markers, nothing done) and on a missing one (the
+hook stops with an error).
+
+Its routing was tried on a copy of T13g's clean routed database, with a
+report of two made-up markers at the spine's south edge: 116 nets lost
+their wires. The one ``detailed_route`` (6 threads, beside the closing
+run's routing) took 7.7 minutes for pin access, then 22.7 minutes for
+its first iteration, which ended at 97 violations; its second iteration
+stood at 46 after 16 minutes and was stopped. The router works on the
+whole die in each iteration, so a round costs as much as the routing's
+own later iterations or more, and on this clean routing it had made 46
+or more violations where there had been none. The rounds therefore stay at 0 in the configuration; the
+hook reports the violations and changes nothing.
