@@ -131,18 +131,19 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_
 # runs again, for slew and hold on global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
-# Detailed routing ends after 12 iterations, clean or not, instead of the
+# Detailed routing ends after 20 iterations, clean or not, instead of the
 # platform's 64. Run T14 stayed at 767 to 908 violations from the fifth
-# iteration on, each iteration some minutes more; run T17 (the placement
-# of this flow byte for byte) read 14,530, 1,424, 851, 88, 62 and 62 in
-# its first six, 49 of them at the spine's south edge under the read data
-# pins. What is left stands in the routing check. The hook after routing
+# iteration on, each iteration some minutes more. Run T18 (the closing
+# run's top) read 14,530, 1,424, 851, 88, 62, 62, 34, 29, 9, 9, 9, 1, 1,
+# 1, 1, 1, 48, 7, 5 and 5 in its 20 reported iterations (120 minutes on
+# 8 threads), the last five at the south edge under the read data pins.
+# What is left stands in the routing check. The hook after routing
 # reports it and can route the nets around each violation again
 # (asu_top_route_eco.tcl), but its rounds stay at 0: on a copy of T13g's
 # clean routing, 116 nets rerouted around two markers came back with 97
 # violations after the first iteration, and each further iteration of
 # that detailed_route on the whole die took 10 minutes and more.
-export DETAILED_ROUTE_END_ITERATION = 12
+export DETAILED_ROUTE_END_ITERATION = 20
 export POST_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_eco.tcl
 export ASU_ROUTE_ECO_ROUNDS      = 0
 export ASU_ROUTE_ECO_ITERATIONS  = 6
