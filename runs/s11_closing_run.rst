@@ -39,16 +39,19 @@ dc9be36     08:57        bound 12, routing ECO hook after        top global rout
 The top's synthesis had ended at 05:35, before 7daa5cc and ec8f3d9; it
 reads neither ``CTS_ARGS`` nor ``ASU_MAX_WIRE_LENGTH``, and ORFS does not
 count the configuration file among synthesis inputs. The tree stage read
-the configuration before 4e2dd64, whose one setting only detailed
-routing reads. Detailed routing read the configuration of dc9be36 at its
-start (09:14) and sources the hook after routing at its end, from the
-file of 606f7a6: dc9be36 set ``ASU_ECO_ROUNDS`` to 1, which 606f7a6's
-hook no longer reads (its ``ASU_ROUTE_ECO_ROUNDS`` is unset there, so 0,
-as 606f7a6's configuration sets it), so the stage behaves as 606f7a6
-gives it. Every stage therefore ran once, on what commit 606f7a6 gives
-it. The top's placement came out byte for byte that of run T17
-(the same SHA-1 of ``3_5_place_dp.odb`` in both logs), so T17's
-detailed-routing trial foretold this run's first iterations.
+the configuration at 08:37, before 4e2dd64. The make call that runs
+global and detailed routing read it at 08:52, with 4e2dd64 in and before
+dc9be36, and its steps kept those settings: detailed routing ran with the
+bound of 20 iterations (its command line in the log says
+``-droute_end_iter 20``) and without the hook of dc9be36, which therefore
+never ran in this run. Commit dd78fcc sets the bound back to 20, so that
+the configuration in the repository is the one that ran; the hook that
+it names only reports with its rounds at 0 and changes no layout. Every
+stage's result is therefore the one that commit dd78fcc gives. The top's
+placement came out byte for byte that of run T17 (the same SHA-1 of
+``3_5_place_dp.odb`` in both logs), and so did its tree
+(``4_1_cts.odb``), so T17's detailed-routing trial foretold this run's
+first six iterations, to the same counts.
 
 2 Partition: Run P13 and Its Sign-off
 =====================================

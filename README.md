@@ -11,7 +11,7 @@ and full scan, in ASAP7.
 
 The block is not signed off. The closing `make signoff` run S11
 (`runs/s11_closing_run.rst`) rebuilds both levels from a fresh clone with
-an empty `build/`, on the flow of commit 606f7a6. Its partition (layout
+an empty `build/`, on the flow of commit dd78fcc. Its partition (layout
 run P13) gives SIGNOFF PASS in its whole sign-off run: setup +14.5 ps and
 hold +7.3 ps at worst, no pin over the slew limit, register clock pins at
 most 49.96 ps at TT, IR drop 0.72% and a clean DRC deck, the same figures
@@ -165,22 +165,21 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
   about 7.5 h on this machine, against the six hours that the closure
   aims at. The top waits for the partition's routed views, since the
   top's floorplan needs the routed abstract.
-- The top has no routed layout with the registered crossing yet, and its
-  figures in the table are those of run T13g (S10) on the RTL before the
-  change. Run T14 placed at +1.0 ps of setup at SS and after global
-  routing read +0.5 ps setup and +15.0 ps hold with no overflow, but its
-  detailed routing was stopped at 767 violations after nine iterations,
-  all at the spine's south edge, where 939 port buffers had been packed
-  under the read data pins. The ports are now buffered before global
-  placement into the placement groups (`flow/scripts/asu_top_port_buffers.tcl`).
-  Run T15 with that fix placed at +4.7 ps of setup at SS, but its tree
-  stage read an insertion delay of 666.9 ps against 590 ps and 225.5 ps
-  between the spine's registers and the partitions' mean, from a few
-  launch registers of u_partition2's and u_partition1's trees behind a
-  tree net at 494.7 ps of slew, with hold at FF -58.7 ps after the
-  stage's repair. Those registers are not yet found by name. T15's global
-  routing ended with no overflow at +1.2 ps setup and +3.6 ps hold, and
-  its detailed routing has not run.
+- The top's layouts with the registered crossing: run T14's detailed
+  routing stuck at 767 violations at the spine's south edge, where 939
+  port buffers had been packed under the read data pins, so the ports are
+  now buffered before global placement into the placement groups
+  (`flow/scripts/asu_top_port_buffers.tcl`). Run T15's tree came late on
+  launch registers that the placer had put far from their partitions (the
+  scan-chain registers of u_partition2 at the north pins, 270 um from
+  its tap); the tree stage now hangs only the launch registers beside a
+  partition from its arm, copies clock gates by the spread of their
+  registers as well as their number, and builds leaves of at most 10
+  registers within 20 um, and placement repair bounds wires to 130 um
+  (runs T16, T16b, T17, `runs/t16_top_tree_launch.rst`). T17's routing
+  trial reached 62 violations in six iterations (T14 908), 49 of them at
+  the same south edge, shorts and spacings on M2 beside the read-data
+  port nets. @@DRT@@
   Global placement holds the spine's cells in the strip and the port
   registers in the hub by regions that are released before repair
   (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
