@@ -34,6 +34,8 @@ dc9be36     08:57        bound 12, routing ECO hook after        top global rout
                          detailed routing, one round
 606f7a6     10:39        ECO hook off by default (rounds 0)      top detailed routing, its
                                                                  third iteration
+2f9cf82     11:17        routing bound back to 20 (dd78fcc),     top final stage
+                         records
 ==========  ===========  ======================================  ===========================
 
 The top's synthesis had ended at 05:35, before 7daa5cc and ec8f3d9; it

@@ -179,7 +179,15 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
   (runs T16, T16b, T17, `runs/t16_top_tree_launch.rst`). T17's routing
   trial reached 62 violations in six iterations (T14 908), 49 of them at
   the same south edge, shorts and spacings on M2 beside the read-data
-  port nets. @@DRT@@
+  port nets. The closing run's top (T18, the same placement and tree)
+  ended detailed routing after 20 iterations in 120 minutes with 5
+  violations at that edge: one M4 short to VDD beside a port buffer and
+  four M5 end-of-line spacings between `rd0_data[206]` and
+  `rd0_data[215]` at 0.3 um from the die's edge (its iterations read
+  9, 9, 9, 1, 1, 1, 1, 1, 48, 7, 5, 5 from the eighth on). The routing
+  ECO hook (`flow/scripts/asu_top_route_eco.tcl`) reports them but its
+  rounds are off: tried on a copy of T13g, its whole-die routing took
+  longer than a session's margin and made new violations.
   Global placement holds the spine's cells in the strip and the port
   registers in the hub by regions that are released before repair
   (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
