@@ -545,7 +545,9 @@ if {$plain > 0} {
 }
 
 # The level's own chains run from scan_in[k] to scan_out[k]. At the top,
-# chains 8 to 39 pass through partition g as its chains 0 to 7.
+# chains 8 to 39 pass through partition g as its chains 0 to 7, with one
+# spine register at each end (u_spine/u_scan_pins, Morioka-ASU
+# Interface, section 1).
 set complete 0
 for {set k 0} {$k < $chain_count} {incr k} {
     set bterm [$block findBTerm "scan_in\[$k\]"]
@@ -568,8 +570,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
     set local [expr {($k - 8) % 8}]
     set partition u_partition$g
     lassign [follow_chain [$bterm getNet] [expr {$k + 1}]] ending length
-    if {$ending ne "$partition/scan_in\[$local\]" || $length != 0} {
-        miss "scan_in\[$k\] reaches $ending, not $partition/scan_in\[$local\]"
+    if {$ending ne "$partition/scan_in\[$local\]" || $length != 1} {
+        miss "scan_in\[$k\] reaches $ending after $length flops, not $partition/scan_in\[$local\] after 1"
         continue
     }
     set inst [$block findInst $partition]
@@ -579,8 +581,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
         continue
     }
     lassign [follow_chain [$iterm getNet] [expr {$k + 1}]] ending length
-    if {$ending ne "scan_out\[$k\]" || $length != 0} {
-        miss "$partition/scan_out\[$local\] reaches $ending, not scan_out\[$k\]"
+    if {$ending ne "scan_out\[$k\]" || $length != 1} {
+        miss "$partition/scan_out\[$local\] reaches $ending after $length flops, not scan_out\[$k\] after 1"
         continue
     }
     incr complete
