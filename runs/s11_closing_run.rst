@@ -117,3 +117,89 @@ whole die in each iteration, so a round costs as much as the routing's
 own later iterations or more, and on this clean routing it had made 46
 or more violations where there had been none. The rounds therefore stay at 0 in the configuration; the
 hook reports the violations and changes nothing.
+
+4 Top: Run T18
+==============
+
+Stage times from the clone's ORFS logs:
+
+=====================  =======  ==============================================
+Stage                  Minutes  Ended, outcome
+=====================  =======  ==============================================
+Synthesis                  4.2  05:35 (beside the partition's tree stage)
+Floorplan                  5.0  08:01 (after the partition's routed views)
+Placement                 36.0  08:37, byte for byte T17's
+Tree                      15.0  08:52, byte for byte T17's: insertion
+                                520.4 ps, skew 55.5 ps, tap spread 0.2 ps
+Global routing            22.0  09:14, 0 overflow
+Detailed routing         120.1  11:15, 5 violations after 20 iterations
+Fill, final stage, GDS    22.0  11:37; the final ECO made 5 setup and 2
+                                hold swaps (its own estimate +10.0 / +5.0 ps)
+=====================  =======  ==============================================
+
+Detailed routing, violations by iteration: 14,530, 1,424, 851, 88, 62,
+62, 34, 29, 9, 9, 9, 1, 1, 1, 1, 1, 48, 7, 5, 5. The five left lie at the
+spine's south edge under the read data pins: one M4 short between VDD
+and ``net14667`` at (167.84, 1.34) um, and four M5 end-of-line spacings
+between ``rd0_data[206]`` and ``rd0_data[215]`` at (167.90, 0.30) um,
+0.3 um from the die's edge, where the port pins stand at 24.3 a micron.
+
+The project's checks on the final layouts, run by the same ``make
+signoff``:
+
+- ``check-cells``: pass. SLVT share partition 17.7%, top 14.1%, design
+  17.2% (limit 32%); hold buffers 4.7%, 7.2% and 5.1% of cell area
+  (limit under 10%).
+- ``check-final-floorplan``: failed at the top on the scan legs of the
+  32 partition chains, because the check still required no flop between
+  ``scan_in[k]`` and the partition, where the RTL now puts one spine
+  register at each end (``u_spine/u_scan_pins``). The check is corrected
+  (commit after dd78fcc): on T18's final database it passes (every
+  target met, spine chains 0 to 7 of 1,022 and 1,023 flops), and on
+  T13g's, which has no such registers, it fails (after 0 flops). The
+  partition's half passed in the run (chains of 1,380 and 1,381 flops,
+  51.8% utilization).
+- ``handoff``: pass, 10 minutes (both levels' views, standalone SDCs read
+  back alone with the same slack, pin tables with the side check, the
+  top's LEF with the L as OVERLAP and its outline check).
+- ``check-flat`` (``make flat-timing`` on T18 with P13, func mode):
+
+  ::
+
+      MISS setup func  slow    worst      -0.2 ps  (pkt_data[0] -> u_spine/u_notch_pins/pkt_data_pin[0])
+      PASS hold  func  slow    worst      14.9 ps
+      PASS insertion delay func  slow      510.4 ps  (limit 590)
+      INFO  clock arrival spread over all sinks    77.5 ps
+      MISS clock skew setup func  slow      110.7 ps  (limit 100)
+      MISS clock skew hold  func  slow      151.5 ps  (limit 100)
+      PASS tap arrival spread func  slow        5.6 ps  (limit 15)
+      PASS setup func  fast    worst     277.4 ps
+      PASS hold  func  fast    worst       6.2 ps
+      PASS insertion delay func  fast      334.2 ps  (limit 590)
+      PASS clock skew setup func  fast       70.5 ps  (limit 100)
+      PASS clock skew hold  func  fast       97.6 ps  (limit 100)
+      PASS tap arrival spread func  fast        4.8 ps  (limit 15)
+
+  Across the boundary at SS: spine to partition +391.3 / +119.2 ps,
+  partition to spine +444.2 / +46.9 ps, ``pt`` paths +662.5 / +46.9 ps
+  (setup / hold), inside each partition +14.5 / +16.1 ps, inside the
+  spine +10.0 / +14.9 ps.
+
+``signoff run signoff/asu_top.toml -j 8 --record`` started at 11:37. Its
+lines up to this record's revision:
+
+::
+
+    OPEN  electrical   7 of 13 items passed, 475 s
+            fail slew/func/SS: 1 pins over; worst wire13786/A 0.3578 ns (at most 0.32)
+    FAIL  slack        30 of 31 items passed, 482 s
+            fail pending/*: nothing fails under the pending row asu_top:slack: remove the row
+    PASS  coverage     11 of 11 items passed, 1268 s
+
+and PASS for lock, placement, size, design, structure, grid, crossings,
+bench, equiv, parasitics, macros and corners. Its timing reports give
+setup +10.0 / +198.7 / +296.6 ps and hold +14.9 / +12.8 / +6.2 ps at SS /
+TT / FF in ``func`` (``shift`` setup +6,468.5 ps at SS, hold the same as
+``func``); the worst setup path runs from ``u_spine/command_op_q[1]`` to
+``u_spine/command_pins[2].u_command_pins/cmd_data[20]``. The row
+``asu_top:slack`` is removed from ``signoff/pending``.

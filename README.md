@@ -10,35 +10,37 @@ partitions (`asu_partition`, one per bank group) around a spine
 and full scan, in ASAP7.
 
 The block is not signed off. The closing `make signoff` run S11
-(`runs/s11_closing_run.rst`) rebuilds both levels from a fresh clone with
+(`runs/s11_closing_run.rst`) rebuilt both levels from a fresh clone with
 an empty `build/`, on the flow of commit dd78fcc. Its partition (layout
 run P13) gives SIGNOFF PASS in its whole sign-off run: setup +14.5 ps and
 hold +7.3 ps at worst, no pin over the slew limit, register clock pins at
 most 49.96 ps at TT, IR drop 0.72% and a clean DRC deck, the same figures
-as run P12 and sign-off S9 to the last digit. Its top (layout run T18)
-has the RTL that crosses the east channel from register to register
-(Morioka-ASU Specification, section 6) and the tree stage's new rules for
-launch registers and clock-gate copies; its tree reads an insertion delay
-of 520.4 ps and 55.5 ps between the spine's registers and the partitions'
-mean, and its placement and tree are byte for byte those of run T17
-(`runs/t16_top_tree_launch.rst`), whose detailed-routing trial stood at 62
-violations after six iterations, 49 of them at the spine's south edge.
-At this revision the closing run's top was in detailed routing, at T17's counts so far (14,530 and 1,424 violations in its first two iterations), and its sign-off had not begun. The top's figures in the table below therefore still come
-from run T13g and its sign-off run S10 on the RTL before the change
-(SIGNOFF OPEN: setup missed by 30.0 ps at SS, 8 slew pins, one clock pin
-at 85.8 ps at TT). The open items are listed in `signoff/pending` and
-below.
+as run P12 and sign-off S9 to the last digit. Its top (layout run T18),
+the first routed top with the RTL that crosses the east channel from
+register to register (Morioka-ASU Specification, section 6), meets setup
+and hold in every corner and mode in its own sign-off (setup +10.0 /
++198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps at SS / TT / FF; T13g
+missed setup by 30.0 ps), with 1 pin over the slew limit (T13g 8), but
+its detailed routing ended with 5 violations at the spine's south edge,
+under the read data pins, so its routing is not clean. The top's
+sign-off run had not ended when these figures were taken (its DRC deck
+runs about 70 minutes); the checks that had ended are in the table, and
+its slack check fails only on the pending row `asu_top:slack`, which no
+longer has a miss under it and is removed. Flat timing of T18 with P13
+meets hold and misses setup by 0.2 ps at SS on one input budget path,
+and the skew through the hierarchy reads 110.7 ps at SS against 100 ps.
+The open items are listed in `signoff/pending` and below.
 
-![Routed top, run T13g, with the partitions of run P11](runs/top_layout.png)
+![Routed top, run T18, with the partitions of run P13](runs/top_layout.png)
 
-The routed top of run T13g (485.5 x 356.4 um) drawn from its final GDS,
-with the partitions' own layout of run P11 (`make top-gds-picture`):
-standard cells light grey, the register-file macros dark grey, M5 green,
-M6 purple and M7 orange; fill, taps, vias, M1 to M4 and the supply
-straps are left out. The spine runs between the partition pairs, the hub
-lies east of the east pair below the notch, and the wires between them
-cross the east channel between the east partitions. This layout predates
-the registered crossing, so the merge still lies partly in the hub.
+The routed top of run T18 (485.5 x 356.4 um), the closing run's, drawn
+from its final GDS with the partitions' own layout of run P13 (`make
+top-gds-picture`): standard cells light grey, the register-file macros
+dark grey, M5 green, M6 purple and M7 orange; fill, taps, vias, M1 to M4
+and the supply straps are left out. The spine runs between the partition
+pairs with the merge whole in its strip, and the hub east of the east
+pair below the notch holds the notch-side port registers alone, joined
+to the spine through the east channel register to register.
 
 ## Documents
 
