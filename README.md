@@ -56,47 +56,45 @@ to the spine through the east channel register to register.
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-Partition figures come from the closing run S11: its sign-off of the
-partition of layout run P13, built from synthesis in a fresh clone
-(`runs/s11_closing_run.rst`), whose figures equal those of sign-off S9 on
-run P12. Top figures still come from the whole sign-off run S10 on run
-T13g (`runs/t13_top_timing_eco.rst`), on the RTL before the registered
-crossing: the routed top of run T12n (flow of commit af0ff92 through
-routing, against P11's views) with the final stage of commit 73dbc2c. The
-flat timing, scan, cell-mix and floorplan figures come from the project's
-checks on that layout with P11's final partition. Figures with placement
+Every figure comes from the closing run S11 (`runs/s11_closing_run.rst`,
+flow of commit dd78fcc): the sign-off runs of the partition of layout
+run P13 and of the top of layout run T18, and the project's checks on
+their final layouts that the same `make signoff` ran. The top's sign-off
+run had not ended at this revision; where its check had not ended, the
+row says so and gives the last figure of S10 on run T13g (the RTL before
+the registered crossing) for comparison only. Figures with placement
 parasitics are marked.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S11 (P13) | met |
 | Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S11 (P13) | met |
-| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup -30.0 / +105.9 / +156.5 ps (2 endpoints at SS), hold +4.3 / +9.2 / +5.8 ps, both modes (T12n, S8: setup -60.5 ps, hold -5.7 ps) | S10 | setup missed |
-| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +413.5 / +117.4 ps, partition to spine +421.1 / +54.4 ps, `pt` paths +670.7 / +54.7 ps; whole design SS -30.0 / +4.3 ps (the merge stage, and -12.5 ps from `scan_in[8]` to a partition scan input), FF +144.0 / +5.8 ps; shift mode hold +4.3 / +5.8 ps | `make flat-timing` on T13g | boundary met, design setup missed |
-| Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival; sign-off `sdc` passes at the partition | `constraints/` | set |
+| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup +10.0 / +198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps, both modes (the check's timing reports; the check fails only on its stale pending row); T13g (S10): setup -30.0 ps at SS | S11 (T18) | met |
+| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +391.3 / +119.2 ps, partition to spine +444.2 / +46.9 ps, `pt` paths +662.5 / +46.9 ps; whole design func SS -0.2 / +14.9 ps (one input budget path, `pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`), FF +277.4 / +6.2 ps; shift mode: not ended at this revision | `make flat-timing` on T18 with P13 (S11) | boundary met, design setup missed by 0.2 ps |
+| Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival (top 426.5 ps at SS, T18); sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
 | Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S11, bench `+test=workload` | met |
 | Cells per partition | planned about 80,000 (corrected at the first synthesis), ceiling 160,000 | 79,463 synthesized, 84,907 placed and routed | P13, S11 | met |
-| Cells of the spine | planned about 44,000 (corrected at the first synthesis), ceiling 88,000 | 43,720 synthesized, 54,267 routed | T12n, T13g | met |
-| Partition utilization | 52% | 52% routed (design area 13,459 um2) | P13, S11 | met |
-| Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on the T13g final | met |
-| SLVT share | <= 32% of cells | partition 17.5%, top 13.2%, design 16.9% | `flow/checks/asu_cell_mix.tcl`, P11 and T13g | met |
-| Hold buffers | < 10% of cell area | partition 5.2% (8,475 buffers), top 8.1% (6,163), design 5.6% | `flow/checks/asu_cell_mix.tcl`, P11 and T13g | met |
-| Insertion delay | <= 590 ps | flat 495.5 ps at SS, 326.3 ps at FF | `make flat-timing` on T13g | met |
-| Skew through the hierarchy | <= 100 ps | flat 171.6 ps setup, 156.4 ps hold at SS; 115.7 / 101.0 ps at FF; arrival spread over every register and macro clock pin 75.3 ps at SS | `make flat-timing` on T13g | missed |
-| H-tree tap arrival spread | <= 15 ps | flat 8.3 ps at SS, 6.5 ps at FF (T11: 29.3 ps, trunk routed as a chain) | `make flat-timing` on T13g | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top 85.8 ps at 1 of 7,825 register clock pins, `u_spine/partition_rd_data[23]` (S10, T12n's tree); the committed tree stage passes on T13b | S11, S10 | top missed |
-| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11 and S9; S7 had 30 pins at FF on the loads of one buffer); top 8 pins over at SS and TT, 7 at FF, worst 434.4 ps (S10) | S11, S10 | top missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top 1.22% (8.51 mV), fed over 26 M9 pin shapes on each rail (S10; T11 4.43%) | S11, S10 | met |
-| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: drc passes (353 of 1,764 windows, 160,657 markers in 17 stock-block rules not judged), LVS by tracing and routing pass, 0 router violations (S10) | S11, S10 | met |
-| Top sign-off | every check | S10: SIGNOFF OPEN, 25 checks pass; slack, electrical and clocks open under their rows; levels open on the partition | S10 | open |
+| Cells of the spine | planned about 44,000 (corrected at the first synthesis), ceiling 88,000 | 56,652 routed (T18, `asu_cell_mix.tcl`); 43,720 synthesized on the RTL before the registered crossing (T12n) | S11 (T18), T12n | met |
+| Partition utilization | 52% | 51.8% routed (design area 13,459 um2) | P13, S11 | met |
+| Channels between partitions | <= 10 um | 9.636 um | `flow/check_floorplan.tcl` on the T18 final (S11) | met |
+| SLVT share | <= 32% of cells | partition 17.7%, top 14.1%, design 17.2% | `flow/checks/asu_cell_mix.tcl` on P13 and T18 (S11) | met |
+| Hold buffers | < 10% of cell area | partition 4.7% (7,562 buffers), top 7.2% (6,029), design 5.1% | `flow/checks/asu_cell_mix.tcl` on P13 and T18 (S11) | met |
+| Insertion delay | <= 590 ps | flat 510.4 ps at SS, 334.2 ps at FF; 520.4 ps in the tree stage's own report | `make flat-timing` on T18 with P13 (S11) | met |
+| Skew through the hierarchy | <= 100 ps | flat 110.7 ps setup, 151.5 ps hold at SS; 70.5 / 97.6 ps at FF; arrival spread over every register and macro clock pin 77.5 ps at SS (T13g with P11: 171.6 / 156.4 ps) | `make flat-timing` on T18 with P13 (S11) | missed at SS |
+| H-tree tap arrival spread | <= 15 ps | flat 5.6 ps at SS, 4.8 ps at FF | `make flat-timing` on T18 with P13 (S11) | met |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top: S11's clocks check had not ended at this revision; T18's tree read 0 of the register clock pins over 60 ps at TT on placement parasitics (worst 59.1 ps, run T17's identical tree); S10 on T13g: 85.8 ps at one pin | S11 | partition met, top not judged yet |
+| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top 1 pin over at SS, TT and FF, `wire13786/A` at 357.8 ps at SS (S11; T13g 8 pins, worst 434.4 ps) | S11 | top missed |
+| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: S11's ir check had not ended at this revision (S10 on T13g: 1.22%) | S11 | partition met, top not judged yet |
+| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: 5 router violations after 20 iterations (T18's detailed routing), S11's routing, lvs and drc checks had not ended at this revision | S11 | top missed |
+| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners and coverage; electrical open (1 pin); slack fails only on its stale pending row (timing met); the rest not ended | S11 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top 86.7% / 75.0% (26 of 30, 15 of 20; S10), its 9 survivors worked through as equivalent in `tests/README.rst` | S11, S10 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top 100% / 99.9% (S10) | S11, S10 | met |
-| Gate simulation | every run | 22 of 22 at the partition (S11) and at the top (S10) | S11, S10 | met |
-| RTL against the final netlist | proof or random runs | partition passes (S11); top passes (S10) | S11, S10 | met |
-| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (P11); top 40 chains, 52,001 scan flops, pass (T13g) | `tests/scan/run_scan.sh` | met |
-| Four-state reset check | no unknown control output | pass, 1,034 cycles after reset | `make check-xcheck` on this tree | met |
+| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top: S11's mutants check had not ended at this revision (S10: 86.7% / 75.0%, its 9 survivors worked through as equivalent in `tests/README.rst`) | S11, S10 | partition met, top not judged yet |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top passes in S11 (11 of 11 items; S10: 100% / 99.9%) | S11 | met |
+| Gate simulation | every run | 22 of 22 at the partition (S11); top: not ended at this revision (S10: 22 of 22) | S11 | partition met |
+| RTL against the final netlist | proof or random runs | partition passes (S11); top: not ended at this revision (S10: passes) | S11 | partition met |
+| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (S11); top: 52,419 scan flops on 40 chains, longest 1,383 (hand-off trace); the shift simulation had not ended at this revision | `tests/scan/run_scan.sh` in S11 | partition met |
+| Four-state reset check | no unknown control output | pass | `make check-xcheck` in S11 | met |
 
 ## Using the repository
 
