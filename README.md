@@ -156,15 +156,37 @@ other flow and sign-off runs on about 7 of its 15 cores, against 31.9
 minutes before these changes (run C5, `runs/c5_ci_duration.rst`), and
 in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
 
+## Release
+
+Release 1.0 is not made. It is to be the commit on main whose `make
+signoff` run gives the README's figures with SIGNOFF PASS at both levels,
+and `signoff run --release` at each level passing too. In the closing run
+S11 the partition passes, but the top does not: its routing ends with 5
+violations, one pin is over the slew limit, and flat timing misses the
+skew limit at SS and setup by 0.2 ps; its sign-off run had not ended at
+this revision. `signoff run --release` was therefore not run at either
+level.
+
+What `make handoff` builds in `build/handoff/`, one folder a level, from
+the final databases (S11's `handoff` target passed in 10 minutes): GDS,
+LEF (the top's with its L as OVERLAP shapes), Liberty at SS, TT and FF
+(one corner a session), the final netlist, SPEF for each extraction
+corner, a standalone SDC for each mode, the pin table and, at the top,
+the H-tree script (`flow/scripts/asu_top_htree.tcl`).
+
 ## Open items
 
 - The closing `make signoff` run S11 had not ended at this revision: the
-  partition passed, the top was in detailed routing. Its top reaches the
-  end of its flow about 6 h after the start and its sign-off takes about
-  70 minutes more (S10's drc alone 70 minutes), so the whole run needs
-  about 7.5 h on this machine, against the six hours that the closure
-  aims at. The top waits for the partition's routed views, since the
-  top's floorplan needs the routed abstract.
+  partition passed (4 h 15 min from the start), the top's flow ended
+  6 h 38 min after the start (11:37) and its sign-off was running, with
+  the DRC deck the longest of its checks (70 minutes in S10). The whole
+  run therefore needs about 8 h on this machine, against the six hours
+  that the closure aims at. The top waits for the partition's routed
+  views, since its floorplan needs the routed abstract, and the two
+  detailed routings take 93 and 120 minutes. `runs/signoff.csv` holds the
+  partition's rows of S11 (unchanged from S9) and still the top's rows of
+  S10, since the top's sign-off had not written its own.
+- Routing at the top: 5 violations under the read data pins (below).
 - The top's layouts with the registered crossing: run T14's detailed
   routing stuck at 767 violations at the spine's south edge, where 939
   port buffers had been packed under the read data pins, so the ports are
@@ -191,11 +213,18 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
   Global placement holds the spine's cells in the strip and the port
   registers in the hub by regions that are released before repair
   (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
-- Skew through the hierarchy read 171.6 ps flat on T13g with P11, mostly
-  the partition's clock gates 125 ps ahead of their registers. P12 copies
-  each gate for at most 16 registers beside them, and its gates now sit
-  about 60 ps ahead (placement parasitics). The flat figure on T14 with
-  P12 is not measured yet.
+- Skew through the hierarchy reads 110.7 ps (setup) and 151.5 ps (hold)
+  flat at SS on T18 with P13, against 100 ps, and is met at FF (70.5 and
+  97.6 ps); T13g with P11 read 171.6 and 156.4 ps. The arrival spread over
+  every register and macro clock pin is 77.5 ps at SS, so the rest comes
+  from the clock gates' enable checks, which the flat check counts.
+- Flat setup misses by 0.2 ps at SS on one input budget path
+  (`pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`); the top's own
+  sign-off of the same layout reads +10.0 ps.
+- One top pin over the slew limit: `wire13786/A` at 357.8 ps at SS, the
+  input of a repeater of the placement repair's wire bound that the
+  legalizer put in the channel between the east partitions, 186 um from
+  its driver in the spine strip.
 - P11's M3 corner-spacing marker lay in the router's own output, where
   OpenROAD's stand-alone check finds it and three more corner spacings
   that the router's last iteration did not count. P12's routing has none,
