@@ -14,9 +14,10 @@ its north-east corner. The block is handed over as the GDS of both levels,
 the views of section 8, the pin tables, the port budgets and the H-tree
 script (``flow/scripts/asu_top_htree.tcl``). ``make handoff`` builds them into
 ``build/handoff``, one folder a level, from the final databases. The figures
-below come from the partition of run P11 and the top of run T13g, and each
-names the run or sign-off run that gave it. The block is not signed off
-(section 10).
+below come from the closing run S11 (the partition of layout run P13 and
+the top of layout run T18, ``runs/s11_closing_run.rst``) where its checks
+had ended, and otherwise from the runs named; each names the run or
+sign-off run that gave it. The block is not signed off (section 10).
 
 1 Outline and Placement
 =======================
@@ -135,22 +136,24 @@ track of the spine axis. A scripted H-tree carries it north on the spine
 axis to one tap at each partition's clock pin, and the spine's trees hang
 from it (Morioka-ASU Specification, section 4.1). The figures that the
 chip's tree must balance to are listed below. Insertion delay runs from the
-pin to the latest clock sink, from flat timing of run
-T12n with P11 (the latest flat timing record in ``runs/``). T13g keeps
-T12n's tree, and its flat timing gives the same figures. The mean register
-arrival is the reference of the port budgets (section 7).
+pin to the latest clock sink, from flat timing of T18 with P13 in the
+closing run S11. The mean register arrival is the reference of the port
+budgets (section 7).
 
 =======================================  ========  ========  ==============
 Item                                     SS        FF        Source
 =======================================  ========  ========  ==============
-Insertion delay, pin to latest sink      495.5 ps  326.3 ps  T12n, flat
-Mean clock arrival at the top's          424.1 ps  269.2 ps  S10 on T13g
-registers (324.6 ps at TT)
-Tap arrival spread                       8.3 ps    6.5 ps    T12n, flat
-Slew at ``clk`` with the assumed driver  100.6 ps  38.7 ps   H1 on T13g
+Insertion delay, pin to latest sink      510.4 ps  334.2 ps  T18, flat
+Mean clock arrival at the top's          426.5 ps  see note  S11 hand-off
+registers
+Tap arrival spread                       5.6 ps    4.8 ps    T18, flat
+Slew at ``clk`` with the assumed driver  131.3 ps  see note  S11 hand-off
 =======================================  ========  ========  ==============
 
-The SDC assumes a ``BUFx4_ASAP7_75t_R`` with an ideal input driving
+The hand-off reads the mean arrival and the slew at SS, where its SDC
+names the reference register; S10 read 324.6 ps at TT and 269.2 ps at FF
+for T13g's tree, and T18's figures at TT and FF come with the top's
+sign-off report. The SDC assumes a ``BUFx4_ASAP7_75t_R`` with an ideal input driving
 ``clk``, as it drives every input, which gives the slews above at the pin.
 The Liberty views leave that driver out and take the chip's transition
 through their tables. The clock period is 1000 ps in ``func`` and 10 ns in
@@ -192,25 +195,26 @@ Every flip-flop is a scan flip-flop. Chain k runs from ``scan_in[k]`` to
 15 + 8g through ``u_partition<g>``. ``scan_en`` is held at 0 in ``func``
 and at 1 in ``shift`` by case analysis on the port, and it is never
 registered. Its paths are timed only in the flow's own mode, at 10 cycles
-of 1 ns, which is one shift period. The chains of the T13g layout are listed
-below, from ``tests/scan/run_scan.sh``, which traced and shifted all of
-them (52,001 scan flip-flops).
+of 1 ns, which is one shift period. The chains of the T18 layout are listed
+below, from ``flow/check_floorplan.tcl`` on its final database and the
+chain trace of ``tests/scan/run_scan.sh`` (52,419 scan flip-flops); its
+shift simulation at the top had not ended at this revision (T13g's
+passed).
 
 ==============  ===============  ========================================
 Chains          Flip-flops       Polarity
 ==============  ===============  ========================================
-0 to 6          978 each         non-inverting
-7               979              inverting
-8 to 39, even   1,380 each       non-inverting
-9 to 39, odd    1,381 each       inverting
+0, 1, 3, 4, 6   1,022 each       non-inverting
+2, 5, 7         1,023 each       inverting
+8 to 39, even   1,382 each       non-inverting
+9 to 39, odd    1,383 each       inverting
 ==============  ===============  ========================================
 
 Shift runs at 100 MHz. Every scan port has a budget of 3.0 ns in
-``shift``, counted as in section 7. In T13g the partition chains run from
-the top's pins to the partitions' scan pins without a spine register.
-Morioka-ASU Interface, section 1, places one spine register at each end of
-each partition chain, so those chains are two flip-flops longer in a later
-layout.
+``shift``, counted as in section 7. Each partition chain has one spine
+register at each end (``u_spine/u_scan_pins``, Morioka-ASU Interface,
+section 1), so it is two flip-flops longer than the partition's own
+chain of 1,380 or 1,381.
 
 6 Supplies and Power
 ====================
@@ -277,8 +281,9 @@ Read data inputs ``rd<g>_*``                       350 ps    3.0 ns
 Every output                                       500 ps    3.0 ns
 =================================================  ========  ========
 
-The top's budgets count from its spine registers: 424.1 ps after the edge
-at ``clk`` at SS, 324.6 ps at TT and 269.2 ps at FF (S10). Each input is
+The top's budgets count from its spine registers: 426.5 ps after the edge
+at ``clk`` at SS (S11 hand-off, T18; S10 on T13g: 424.1 ps at SS, 324.6 ps
+at TT and 269.2 ps at FF). Each input is
 driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
 
 The partition's budgets (``signoff/asu_partition.budgets.toml``) are listed
@@ -292,8 +297,8 @@ Every input but ``clk``       300 ps    3.0 ns
 Every output                  400 ps    3.0 ns
 ============================  ========  =========
 
-The partition's budgets count from its own registers: 279.2 ps after the
-edge at its ``clk`` pin at SS, 210.5 ps at TT and 173.1 ps at FF (S7), with
+The partition's budgets count from its own registers: 265.7 ps after the
+edge at its ``clk`` pin at SS, 200.7 ps at TT and 164.9 ps at FF (S11), with
 the same driver and load as the top's.
 
 8 Views and Corners
@@ -372,29 +377,28 @@ provider. Their behaviour for simulation is the project's models in
 10 Not Signed Off
 =================
 
-Neither level is signed off. The open items of ``signoff/pending`` are
-listed below.
+The partition is signed off (SIGNOFF PASS in S11); the top is not. The
+open items of ``signoff/pending`` and of the closing run are listed below.
 
 ==========================  ==============================================
 Item                        State
 ==========================  ==============================================
-Partition electrical        30 pins over the 320 ps slew limit at FF and 6
-                            at TT, worst 349.6 ps, the loads of one buffer
-                            (S7)
-Partition routing and DRC   One M3 corner-spacing marker at 149.031,
-                            119.130 um (S7)
-Top setup                   -30.0 ps at SS on 2 endpoints of one merge
-                            multiplier stage across the east channel
-                            (S10)
-Top electrical              8 pins over the slew limit at SS and TT, 7 at
-                            FF, worst 434.4 ps (S10)
-Top clock-pin slew          One register clock pin at 85.8 ps at TT
-                            against 60 ps (S10)
-Top levels                  Waits on the partition's own sign-off
-Flat timing                 Setup -30.0 ps at SS on the merge stage and
-                            -12.5 ps from ``scan_in[8]`` to a partition
-                            scan input, hold met (T13g with P11)
-Skew through the hierarchy  171.6 ps at SS against 100 ps (T12n and T13g)
+Top routing                 5 router violations at the spine's south edge
+                            under the read data pins after 20 iterations:
+                            one M4 short to VDD, four M5 end-of-line
+                            spacings between ``rd0_data[206]`` and
+                            ``rd0_data[215]`` (T18)
+Top electrical              1 pin over the slew limit, ``wire13786/A`` at
+                            357.8 ps at SS (S11)
+Top sign-off                Not ended at this revision; timing met (setup
+                            +10.0 ps, hold +6.2 ps at worst, S11); clocks,
+                            IR, LVS, DRC, mutants, gate simulation and the
+                            RTL comparison not yet judged on T18
+Flat timing                 Setup -0.2 ps at SS on ``pkt_data[0]`` into
+                            its notch pin register, hold met (T18 with
+                            P13)
+Skew through the hierarchy  110.7 ps setup and 151.5 ps hold at SS
+                            against 100 ps, met at FF (T18 with P13)
 ==========================  ==============================================
 
 The hand-off has these limits of its own. The standalone SDCs name the
@@ -404,6 +408,4 @@ a clock gate whose test enable is held high, so the registers behind the
 gates are not timed in that mode with these SDCs either. The M9 straps
 reach 0.009 um past the die's south and north edges. The GDS files carry the
 placement blockages on layer 31/0 and the die area as a rectangle on 235/0,
-which a merge into the chip must drop or map. The res ready latency
-and the scan chains of the delivered layout are those of sections 4 and 5,
-which differ from the interface as it now stands.
+which a merge into the chip must drop or map.
