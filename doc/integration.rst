@@ -197,9 +197,8 @@ and at 1 in ``shift`` by case analysis on the port, and it is never
 registered. Its paths are timed only in the flow's own mode, at 10 cycles
 of 1 ns, which is one shift period. The chains of the T18 layout are listed
 below, from ``flow/check_floorplan.tcl`` on its final database and the
-chain trace of ``tests/scan/run_scan.sh`` (52,419 scan flip-flops); its
-shift simulation at the top had not ended at this revision (T13g's
-passed).
+``tests/scan/run_scan.sh``, which traced and shifted all of them
+(52,419 scan flip-flops, 2,830 shift cycles, pass in S11).
 
 ==============  ===============  ========================================
 Chains          Flip-flops       Polarity

@@ -87,13 +87,13 @@ parasitics are marked.
 | Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top 1 pin over at SS, TT and FF, `wire13786/A` at 357.8 ps at SS (S11; T13g 8 pins, worst 434.4 ps) | S11 | top missed |
 | Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: S11's ir check had not ended at this revision (S10 on T13g: 1.22%) | S11 | partition met, top not judged yet |
 | DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: 5 router violations after 20 iterations (T18's detailed routing), S11's routing, lvs and drc checks had not ended at this revision | S11 | top missed |
-| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners and coverage; electrical open (1 pin); slack fails only on its stale pending row (timing met); the rest not ended | S11 | open |
+| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners, coverage and power; electrical open (1 pin); slack fails only on its stale pending row (timing met); the rest not ended | S11 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top: S11's mutants check had not ended at this revision (S10: 86.7% / 75.0%, its 9 survivors worked through as equivalent in `tests/README.rst`) | S11, S10 | partition met, top not judged yet |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top passes in S11 (11 of 11 items; S10: 100% / 99.9%) | S11 | met |
 | Gate simulation | every run | 22 of 22 at the partition (S11); top: not ended at this revision (S10: 22 of 22) | S11 | partition met |
 | RTL against the final netlist | proof or random runs | partition passes (S11); top: not ended at this revision (S10: passes) | S11 | partition met |
-| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (S11); top: 52,419 scan flops on 40 chains, longest 1,383 (hand-off trace); the shift simulation had not ended at this revision | `tests/scan/run_scan.sh` in S11 | partition met |
+| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (S11); top: 40 chains, 52,419 scan flops, longest 1,383, shift simulation pass (S11 `check-scan`) | `tests/scan/run_scan.sh` in S11 | met |
 | Four-state reset check | no unknown control output | pass | `make check-xcheck` in S11 | met |
 
 ## Using the repository
