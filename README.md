@@ -20,9 +20,11 @@ the first routed top with the RTL that crosses the east channel from
 register to register (Morioka-ASU Specification, section 6), meets setup
 and hold in every corner and mode in its own sign-off (setup +10.0 /
 +198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps at SS / TT / FF; T13g
-missed setup by 30.0 ps), with 1 pin over the slew limit (T13g 8), but
-its detailed routing ended with 5 violations at the spine's south edge,
-under the read data pins, so its routing is not clean. The top's
+missed setup by 30.0 ps), with 1 pin over the slew limit (T13g 8) and
+10 register clock pins over 60 ps at TT (worst 67.3 ps), but its detailed
+routing ended with 5 violations at the spine's south edge, under the read
+data pins, one of them a short to VDD that LVS by tracing finds, so its
+routing is not clean. The top's
 sign-off run had not ended when these figures were taken (its DRC deck
 runs about 70 minutes); the checks that had ended are in the table, and
 its slack check fails only on the pending row `asu_top:slack`, which no
@@ -70,7 +72,7 @@ parasitics are marked.
 | Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S11 (P13) | met |
 | Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S11 (P13) | met |
 | Setup and hold, top, SS / TT / FF | WNS >= 0 | setup +10.0 / +198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps, both modes (the check's timing reports; the check fails only on its stale pending row); T13g (S10): setup -30.0 ps at SS | S11 (T18) | met |
-| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +391.3 / +119.2 ps, partition to spine +444.2 / +46.9 ps, `pt` paths +662.5 / +46.9 ps; whole design func SS -0.2 / +14.9 ps (one input budget path, `pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`), FF +277.4 / +6.2 ps; shift mode: not ended at this revision | `make flat-timing` on T18 with P13 (S11) | boundary met, design setup missed by 0.2 ps |
+| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +391.3 / +119.2 ps, partition to spine +444.2 / +46.9 ps, `pt` paths +662.5 / +46.9 ps; whole design func SS -0.2 / +14.9 ps (one input budget path, `pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`), FF +277.4 / +6.2 ps; shift mode: setup +3,865.6 ps, hold +14.9 ps at SS; +4,990.1 / +6.2 ps at FF | `make flat-timing` on T18 with P13 (S11) | boundary met, design setup missed by 0.2 ps |
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival (top 426.5 ps at SS, T18); sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
 | Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S11, bench `+test=workload` | met |
@@ -83,16 +85,16 @@ parasitics are marked.
 | Insertion delay | <= 590 ps | flat 510.4 ps at SS, 334.2 ps at FF; 520.4 ps in the tree stage's own report | `make flat-timing` on T18 with P13 (S11) | met |
 | Skew through the hierarchy | <= 100 ps | flat 110.7 ps setup, 151.5 ps hold at SS; 70.5 / 97.6 ps at FF; arrival spread over every register and macro clock pin 77.5 ps at SS (T13g with P11: 171.6 / 156.4 ps) | `make flat-timing` on T18 with P13 (S11) | missed at SS |
 | H-tree tap arrival spread | <= 15 ps | flat 5.6 ps at SS, 4.8 ps at FF | `make flat-timing` on T18 with P13 (S11) | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top: S11's clocks check had not ended at this revision; T18's tree read 0 of the register clock pins over 60 ps at TT on placement parasitics (worst 59.1 ps, run T17's identical tree); S10 on T13g: 85.8 ps at one pin | S11 | partition met, top not judged yet |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top: 10 of 8,243 register clock pins over 60 ps at TT, worst 67.3 ps at `u_spine/u_notch_pins/pkt_valid_pin` (S11 `clocks`; S10 on T13g: 1 pin at 85.8 ps) | S11 | top missed |
 | Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top 1 pin over at SS, TT and FF, `wire13786/A` at 357.8 ps at SS (S11; T13g 8 pins, worst 434.4 ps) | S11 | top missed |
 | Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: S11's ir check had not ended at this revision (S10 on T13g: 1.22%) | S11 | partition met, top not judged yet |
-| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: 5 router violations after 20 iterations (T18's detailed routing), S11's routing, lvs and drc checks had not ended at this revision | S11 | top missed |
-| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners, coverage and power; electrical open (1 pin); slack fails only on its stale pending row (timing met); the rest not ended | S11 | open |
+| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: 5 router violations after 20 iterations (T18's detailed routing), LVS by tracing finds 1 short (VDD to `net14667`, that router violation); the routing and drc checks had not ended at this revision | S11 | top missed |
+| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners, coverage, power, rtl, exceptions, constrained and sdc; open: electrical (1 pin), clocks (10 pins); fail: lvs (1 short), slack (only its stale pending row, timing met); not ended: routing, ir, gatesim, mutants, drc | S11 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top: S11's mutants check had not ended at this revision (S10: 86.7% / 75.0%, its 9 survivors worked through as equivalent in `tests/README.rst`) | S11, S10 | partition met, top not judged yet |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top passes in S11 (11 of 11 items; S10: 100% / 99.9%) | S11 | met |
 | Gate simulation | every run | 22 of 22 at the partition (S11); top: not ended at this revision (S10: 22 of 22) | S11 | partition met |
-| RTL against the final netlist | proof or random runs | partition passes (S11); top: not ended at this revision (S10: passes) | S11 | partition met |
+| RTL against the final netlist | proof or random runs | partition passes (S11); top: passes (S11) | S11 | met |
 | Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (S11); top: 40 chains, 52,419 scan flops, longest 1,383, shift simulation pass (S11 `check-scan`) | `tests/scan/run_scan.sh` in S11 | met |
 | Four-state reset check | no unknown control output | pass | `make check-xcheck` in S11 | met |
 
