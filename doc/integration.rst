@@ -389,10 +389,14 @@ Top routing                 5 router violations at the spine's south edge
                             ``rd0_data[215]`` (T18)
 Top electrical              1 pin over the slew limit, ``wire13786/A`` at
                             357.8 ps at SS (S11)
+Top clock-pin slew          10 register clock pins over 60 ps at TT,
+                            worst 67.3 ps (S11)
+Top LVS                     One short, VDD to ``net14667``, the router's
+                            M4 violation (S11)
 Top sign-off                Not ended at this revision; timing met (setup
-                            +10.0 ps, hold +6.2 ps at worst, S11); clocks,
-                            IR, LVS, DRC, mutants, gate simulation and the
-                            RTL comparison not yet judged on T18
+                            +10.0 ps, hold +6.2 ps at worst, S11); IR,
+                            DRC, mutants and gate simulation not yet
+                            judged on T18
 Flat timing                 Setup -0.2 ps at SS on ``pkt_data[0]`` into
                             its notch pin register, hold met (T18 with
                             P13)

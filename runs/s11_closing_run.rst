@@ -203,3 +203,24 @@ TT / FF in ``func`` (``shift`` setup +6,468.5 ps at SS, hold the same as
 ``func``); the worst setup path runs from ``u_spine/command_op_q[1]`` to
 ``u_spine/command_pins[2].u_command_pins/cmd_data[20]``. The row
 ``asu_top:slack`` is removed from ``signoff/pending``.
+
+Later lines of the same run, before this record's last revision::
+
+    PASS  power        3 of 3 items passed, 1616 s
+    PASS  rtl          6 of 6 items passed, 1842 s
+    PASS  exceptions   3 of 3 items passed, 1911 s
+    PASS  constrained  19 of 19 items passed, 1912 s
+    OPEN  clocks       8 of 10 items passed, 1912 s
+            fail slew/func/TT: 67.258 ps (at most 60), u_spine/u_notch_pins/pkt_valid_pin$_DFF_P_/CLK; 10 of 8243 pins over
+    PASS  sdc          20 of 20 items passed, 1914 s
+    FAIL  lvs          6 of 7 items passed, 2153 s
+            fail shorts: 1 shorts: VDD to net14667
+
+The clock-pin reading on placement parasitics (section 2 of
+``t16_top_tree_launch.rst``: 0 pins over 60 ps, worst 59.1 ps) did not
+hold once extracted: 10 pins of the hub's leaves read up to 67.3 ps. The
+LVS short is the M4 router violation. ``check-flat`` in ``shift`` mode:
+setup +3,865.6 / +4,990.1 ps and hold +14.9 / +6.2 ps at SS / FF, the same
+skew misses at SS as in ``func``. ``check-scan`` passed: the partition's
+8 chains (11,044 flops) and the top's 40 chains (52,419 flops, 2,830
+shift cycles) traced and shifted.

@@ -164,9 +164,10 @@ Release 1.0 is not made. It is to be the commit on main whose `make
 signoff` run gives the README's figures with SIGNOFF PASS at both levels,
 and `signoff run --release` at each level passing too. In the closing run
 S11 the partition passes, but the top does not: its routing ends with 5
-violations, one pin is over the slew limit, and flat timing misses the
-skew limit at SS and setup by 0.2 ps; its sign-off run had not ended at
-this revision. `signoff run --release` was therefore not run at either
+violations (one of them a short to VDD that fails LVS by tracing), one
+pin is over the slew limit, 10 register clock pins are over 60 ps at TT,
+and flat timing misses the skew limit at SS and setup by 0.2 ps; its
+sign-off run had not ended at this revision. `signoff run --release` was therefore not run at either
 level.
 
 What `make handoff` builds in `build/handoff/`, one folder a level, from
