@@ -224,3 +224,17 @@ setup +3,865.6 / +4,990.1 ps and hold +14.9 / +6.2 ps at SS / FF, the same
 skew misses at SS as in ``func``. ``check-scan`` passed: the partition's
 8 chains (11,044 flops) and the top's 40 chains (52,419 flops, 2,830
 shift cycles) traced and shifted.
+
+The pin tables that ``handoff`` wrote from the final layouts
+(``build/handoff/*/asu_*_pins.csv``) are identical to the committed
+``doc/pins/`` files, so those stand for P13 and T18 as they are.
+
+A ``make pin-tables`` started by hand in the clone at 11:53, after the
+pulls, found the top's configuration newer than its tree stage and began
+to rebuild the top from the tree: it rewrote ``4_1_cts.odb`` and
+``4_cts.odb`` (the same SHA-1, f229e26d, as the run's own) and the log of
+global routing, and was stopped at 12:13 in global routing, before it
+wrote any database after the tree. The final databases, GDS, netlists
+and SPEF of the run are those of 11:14 to 11:37. A later ``make signoff``
+in this clone would likewise redo the top from its tree stage, since the
+configuration's content changed after that stage ran.
