@@ -215,6 +215,10 @@ Later lines of the same run, before this record's last revision::
     PASS  sdc          20 of 20 items passed, 1914 s
     FAIL  lvs          6 of 7 items passed, 2153 s
             fail shorts: 1 shorts: VDD to net14667
+    FAIL  routing      4 of 8 items passed, 2560 s
+            fail rules/Lef58EolKeepOut/M5: 3 ... rd0_data[206] and rd0_data[215] at 167.904 0.312 um, ...
+            fail rules/Lef58SpacingEndOfLine/M5: 1 ... rd0_data[206] and rd0_data[215] at 167.916 0.312 um
+            fail rules/Short/M4: 1 ... VDD and net14667 at 167.892 1.353 um
 
 The clock-pin reading on placement parasitics (section 2 of
 ``t16_top_tree_launch.rst``: 0 pins over 60 ps, worst 59.1 ps) did not
