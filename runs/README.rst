@@ -442,13 +442,13 @@ flow of each run are given in its record.
      - ``s11_closing_run.rst``
    * - T18
      - top
-     - closing run S11, from synthesis; see its record for the stage reached
-     - see record
-     - see record
-     - see record
+     - closing run S11, from synthesis to GDS; its sign-off had not ended (timing met, routing and LVS fail)
+     - +10.0
      - 0
-     - see record
-     - not counted
+     - +6.2 (FF)
+     - 0
+     - 5 router violations
+     - 56,652 (top level)
      - not recorded
      - ``s11_closing_run.rst``
 
