@@ -394,9 +394,10 @@ Top clock-pin slew          10 register clock pins over 60 ps at TT,
 Top LVS                     One short, VDD to ``net14667``, the router's
                             M4 violation (S11)
 Top sign-off                Not ended at this revision; timing met (setup
-                            +10.0 ps, hold +6.2 ps at worst, S11); IR,
-                            DRC, mutants and gate simulation not yet
-                            judged on T18
+                            +10.0 ps, hold +6.2 ps at worst, S11; IR
+                            passes, 0.95% VDD and 1.49% VSS); DRC,
+                            mutants and gate simulation not yet judged
+                            on T18
 Flat timing                 Setup -0.2 ps at SS on ``pkt_data[0]`` into
                             its notch pin register, hold met (T18 with
                             P13)

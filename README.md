@@ -87,9 +87,9 @@ parasitics are marked.
 | H-tree tap arrival spread | <= 15 ps | flat 5.6 ps at SS, 4.8 ps at FF | `make flat-timing` on T18 with P13 (S11) | met |
 | Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top: 10 of 8,243 register clock pins over 60 ps at TT, worst 67.3 ps at `u_spine/u_notch_pins/pkt_valid_pin` (S11 `clocks`; S10 on T13g: 1 pin at 85.8 ps) | S11 | top missed |
 | Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top 1 pin over at SS, TT and FF, `wire13786/A` at 357.8 ps at SS (S11; T13g 8 pins, worst 434.4 ps) | S11 | top missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: S11's ir check had not ended at this revision (S10 on T13g: 1.22%) | S11 | partition met, top not judged yet |
+| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: 0.95% VDD, 1.49% VSS (S11 `ir` passes; the analysis logs); S10 on T13g 0.96% / 1.22% | S11 | met |
 | DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: 5 router violations after 20 iterations (T18's detailed routing), the routing check fails on the same 5 (3 M5 end-of-line keep-outs and 1 M5 end-of-line spacing between `rd0_data[206]` and `rd0_data[215]`, 1 M4 short VDD to `net14667`), and LVS by tracing finds that short; drc had not ended at this revision | S11 | top missed |
-| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners, coverage, power, rtl, exceptions, constrained and sdc; open: electrical (1 pin), clocks (10 pins); fail: routing (5 violations), lvs (1 short), slack (only its stale pending row, timing met); not ended: ir, gatesim, mutants, drc | S11 | open |
+| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners, coverage, power, ir, rtl, exceptions, constrained and sdc; open: electrical (1 pin), clocks (10 pins); fail: routing (5 violations), lvs (1 short), slack (only its stale pending row, timing met); not ended: gatesim, mutants, drc | S11 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top: S11's mutants check had not ended at this revision (S10: 86.7% / 75.0%, its 9 survivors worked through as equivalent in `tests/README.rst`) | S11, S10 | partition met, top not judged yet |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top passes in S11 (11 of 11 items; S10: 100% / 99.9%) | S11 | met |
