@@ -57,6 +57,7 @@ export DIE_AREA           = $(shell sed -n 's/^set die_area  *{\(.*\)}/\1/p' $(F
 export CORE_AREA          = $(shell sed -n 's/^set core_area *{\(.*\)}/\1/p' $(FOOTPRINT_TCL))
 export POST_FLOORPLAN_TCL = flow/scripts/asu_scan_replace.tcl
 export PDN_TCL            = flow/scripts/asu_top_pdn.tcl
+export POST_PDN_TCL       = flow/scripts/asu_top_pdn_finish.tcl
 
 # ============================================================================
 # Placement
@@ -86,6 +87,10 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/asu_place_repair.tcl
 # read +4.7 ps of setup at SS as T15's did, and global routing's repair
 # needed 179 buffers on 113 nets instead of 308 on 222 (T16).
 export ASU_MAX_WIRE_LENGTH   = 130
+# Repair passes on the legal positions (asu_place_repair.tcl): a second
+# pass on T18's placement found 272 nets over the bound once their
+# repeaters had been legalized off the partitions.
+export ASU_REPAIR_WIRE_PASSES = 3
 
 # Design repair puts some buffers of long nets over the partitions. With
 # the east channel closed to cells, two of them lay 25 um from a legal
@@ -131,19 +136,21 @@ export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_
 # runs again, for slew and hold on global-route parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_guides.tcl
-# Detailed routing ends after 20 iterations, clean or not, instead of the
-# platform's 64. Run T14 stayed at 767 to 908 violations from the fifth
-# iteration on, each iteration some minutes more. Run T18 (the closing
-# run's top) read 14,530, 1,424, 851, 88, 62, 62, 34, 29, 9, 9, 9, 1, 1,
-# 1, 1, 1, 48, 7, 5 and 5 in its 20 reported iterations (120 minutes on
-# 8 threads), the last five at the south edge under the read data pins.
+# Detailed routing runs the platform's 64 iterations at most. Run T14
+# stayed at 767 to 908 violations from the fifth iteration on, and the
+# bound was 20 for runs T17 and T18. T18 (the closing run's top) read
+# 14,530, 1,424, 851, 88, 62, 62, 34, 29, 9, 9, 9, 1, 1, 1, 1, 1, 48, 7,
+# 5 and 5 in its 20 iterations, 120 minutes on 8 threads, of which the
+# first three took 83 and the last ten under 20 seconds each, so the
+# later iterations cost little. Its last five lay at the read data pin
+# under an M5 strap, which the pin band of the floorplan now avoids.
 # What is left stands in the routing check. The hook after routing
 # reports it and can route the nets around each violation again
 # (asu_top_route_eco.tcl), but its rounds stay at 0: on a copy of T13g's
 # clean routing, 116 nets rerouted around two markers came back with 97
 # violations after the first iteration, and each further iteration of
 # that detailed_route on the whole die took 10 minutes and more.
-export DETAILED_ROUTE_END_ITERATION = 20
+export DETAILED_ROUTE_END_ITERATION = 64
 export POST_DETAIL_ROUTE_TCL = flow/scripts/asu_top_route_eco.tcl
 export ASU_ROUTE_ECO_ROUNDS      = 0
 export ASU_ROUTE_ECO_ITERATIONS  = 6

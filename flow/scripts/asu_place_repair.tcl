@@ -27,6 +27,33 @@ if {[info exists ::env(ASU_MAX_WIRE_LENGTH)] && $::env(ASU_MAX_WIRE_LENGTH) ne "
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_bound
 detailed_placement
 
+# The repair places its repeaters along each net's Steiner tree, which at
+# the top runs over the partitions, and the legalizer then moves such a
+# repeater to the nearest row: in run T18 wire13786 went 98 um south into
+# the east channel, 186 um from its driver, and its input read 357.8 ps of
+# slew at SS against 320 ps. A second repair on the legal positions, on
+# T18's placement, found 272 such nets and put 246 buffers on them; that
+# net's longest leg came to 142 um. Where ASU_REPAIR_WIRE_PASSES is above
+# 1, the repair runs again on the legal positions until it inserts no
+# buffer or the passes are spent.
+set wire_passes 1
+if {[info exists ::env(ASU_REPAIR_WIRE_PASSES)] && $::env(ASU_REPAIR_WIRE_PASSES) ne ""} {
+    set wire_passes $::env(ASU_REPAIR_WIRE_PASSES)
+}
+for {set pass 2} {$pass <= $wire_passes} {incr pass} {
+    set cells [llength [[ord::get_db_block] getInsts]]
+    estimate_parasitics -placement
+    repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$wire_bound
+    set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+    puts "asu_place_repair: repair pass $pass on legal positions added $added cells"
+    if {$added == 0} {
+        break
+    }
+    # The level's legalizer reach, since new repeaters may stand over a
+    # partition again
+    detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+}
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -43,6 +43,73 @@ proc asu_split_xy {iterm} {
 }
 
 # ============================================================================
+# Leaf buffers away from their registers
+# ============================================================================
+# The tree builder placed all 22 leaf buffers of the hub's north tree in
+# the row above the east channel (y = 182.79 um), 51 to 57 um south of
+# their registers under the notch (run T18): its clustered sinks stood in
+# one row at y = 182.7 um (CTS-0024, a sink region of height 0). The far
+# pins of one such leaf read 67.3 ps of slew at TT at sign-off, against
+# the 60 ps limit on register clock pins, and its other leaves 53 ps. A
+# leaf buffer whose loads are all registers and whose registers' centre
+# lies more than asu_leaf_move_distance from it is moved to that centre,
+# so that the long wire runs on its input net, which carries one load and
+# no clock pin. The moved buffers are legalized below with the split
+# buffers, every other cell locked.
+set asu_leaf_move_distance 15.0
+set ::asu_leaf_moved {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {![$master isSequential] || [string match ICG* [$master getName]]} {
+                set leaf 0
+            }
+            lappend sinks $iterm
+        }
+    }
+    if {!$leaf || $driver eq "" || ![llength $sinks] || [llength [$net getBTerms]]} {
+        continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [asu_split_xy $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centre_x [expr {$sum_x / [llength $sinks]}]
+    set centre_y [expr {$sum_y / [llength $sinks]}]
+    lassign [asu_split_xy $driver] driver_x driver_y
+    set distance [expr {(abs($centre_x - $driver_x) + abs($centre_y - $driver_y)) / double($dbu)}]
+    if {$distance <= $asu_leaf_move_distance} {
+        continue
+    }
+    if {[grt::have_routes]} {
+        error "asu_top_clock_split: leaf [$buffer getName] would move on a globally routed database"
+    }
+    lassign [$buffer getLocation] x y
+    $buffer setLocation [expr {$x + $centre_x - $driver_x}] [expr {$y + $centre_y - $driver_y}]
+    $buffer setPlacementStatus PLACED
+    lappend ::asu_leaf_moved $buffer
+    puts [format "asu_top_clock_split: leaf %s moved %.1f um to the centre of its %d registers" \
+        [$buffer getName] $distance [llength $sinks]]
+}
+puts "asu_top_clock_split: [llength $::asu_leaf_moved] leaf buffers over $asu_leaf_move_distance um from their registers' centre moved"
+
+# ============================================================================
 # Far sinks
 # ============================================================================
 set ::asu_split_plan {}
@@ -103,7 +170,7 @@ foreach net [$block getNets] {
 }
 puts "asu_top_clock_split: $far_sinks register clock pins over $asu_split_distance um from\
     their leaf buffer, or $asu_split_trunk_distance um on an upper level, in [llength $::asu_split_plan] groups"
-if {![llength $::asu_split_plan]} {
+if {![llength $::asu_split_plan] && ![llength $::asu_leaf_moved]} {
     return
 }
 
@@ -155,7 +222,7 @@ global_connect
 
 set locked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $::asu_split_new $inst] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [concat $::asu_split_new $::asu_leaf_moved] $inst] < 0} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -165,7 +232,7 @@ foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement
-foreach buffer $::asu_split_new {
+foreach buffer [concat $::asu_leaf_moved $::asu_split_new] {
     lassign [$buffer getLocation] x y
     puts [format "asu_top_clock_split: %s at %.3f %.3f um" [$buffer getName] \
         [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

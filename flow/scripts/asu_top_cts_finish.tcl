@@ -11,14 +11,20 @@ if {![info exists ::htree]} {
 # ============================================================================
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
+
+# Leaf buffers far from their registers move to them, and register clock
+# pins far from their leaf buffer move to a sibling buffer, before the
+# trees are padded: padded first (run T20), the hub's tree came 21 ps
+# later at SS once its leaves had moved, hold repair then put up to four
+# delay cells on the packet inputs into its registers, and setup at SS
+# read -55.6 ps at global routing on pkt_data[40].
+source [file join [file dirname [info script]] asu_top_clock_split.tcl]
+
 htree_pad_trees
 
 # The tree's own buffers and pads were added by odb, so their supply pins
 # are tied here.
 global_connect
-
-# Register clock pins far from their leaf buffer move to a sibling buffer
-source [file join [file dirname [info script]] asu_top_clock_split.tcl]
 
 # ============================================================================
 # Timing after the tree

@@ -120,6 +120,52 @@ foreach layer [$tech getLayers] {
 }
 
 # ============================================================================
+# Read data pin band
+# ============================================================================
+# The 1,060 read data pins stand on every other M3 and M5 track of the
+# spine's south edge. Run T18's detailed routing left its last five
+# violations at one of them: rd0_data[206], an M5 pin at x = 167.916 um,
+# lay under a VDD strap on M5 (x = 167.832 to 167.952 um, from y = 0.753
+# um up), beside an M6 strap along the edge (y = 0.753 to 1.041 um) and
+# the strap's via stack down to the followpins, where the router ended
+# with four M5 end-of-line spacings and an M4 short to VDD. In T18, 28 of
+# the 454 south M5 pins lay under an M5 strap or within one spacing of it,
+# and 40 of the 606 M3 pins under a strap and its via stacks; the edge has
+# 9 spare slots, so the pins can't step aside. Instead the
+# spine's rows that start below y = 3.0 um are cut (the band reaches 3.24
+# um), a hard placement blockage keeps the global placer out of the band
+# until the tree stage (asu_top_htree.tcl takes it away), and the power
+# grid keeps M5 and M6 out of it (asu_top_pdn.tcl), so the pins' wires
+# have every layer of the band to turn in before they meet the first
+# cells and straps.
+set pin_band 3.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= [dbu_of $pin_band]} {
+        continue
+    }
+    set name   [$row getName]
+    set site   [$row getSite]
+    set orient [$row getOrient]
+    set y      [$box yMin]
+    set pitch  [$row getSpacing]
+    set x0     [$box xMin]
+    set x1     [$box xMax]
+    odb::dbRow_destroy $row
+    # The part west of the spine and the part east of it
+    set west_sites [expr {([dbu_of $spine_lx] - $x0) / $pitch}]
+    if {$west_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $west_sites $pitch
+    }
+    set east_x [expr {$x0 + int(ceil(([dbu_of $spine_ux] - $x0) / double($pitch))) * $pitch}]
+    set east_sites [expr {($x1 - $east_x) / $pitch}]
+    if {$east_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $east_x $y $orient HORIZONTAL $east_sites $pitch
+    }
+}
+odb::dbBlockage_create $block [dbu_of $spine_lx] [dbu_of $die_ly] [dbu_of $spine_ux] [dbu_of $pin_band]
+
+# ============================================================================
 # East channel
 # ============================================================================
 # Every signal between the spine and the hub crosses the channel between

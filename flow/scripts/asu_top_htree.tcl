@@ -93,6 +93,31 @@ puts [format "asu_top_htree: axis x %s, root y %s, branches y %s and %s, clk por
     [htree_um [expr {$port_x - $axis_x}]]]
 
 # ============================================================================
+# Read data pin band
+# ============================================================================
+# The band along the spine's south edge has no rows; its hard blockage
+# (asu_top_floorplan.tcl) has kept the global placer out and is taken away
+# here. Abutting the south partitions, it made the tree builder take the
+# whole south half of the spine for blocked (run T20a: three blockages
+# reported instead of four, the launch trees' sink regions stretched to
+# y = -0.3 and 173.3 um, 231 leaf buffers 15 to 79 um from their
+# registers, hold at -238 ps after the tree).
+set band_blockages {}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == 0 && ![$blockage isSoft]} {
+        lappend band_blockages $blockage
+    }
+}
+if {[llength $band_blockages] != 1} {
+    error "asu_top_htree: expected one hard blockage on the die's south edge (the pin band), found [llength $band_blockages]"
+}
+set box [[lindex $band_blockages 0] getBBox]
+puts [format "asu_top_htree: pin band blockage over %s %s %s %s um taken away" [htree_um [$box xMin]] \
+    [htree_um [$box yMin]] [htree_um [$box xMax]] [htree_um [$box yMax]]]
+odb::dbBlockage_destroy [lindex $band_blockages 0]
+
+# ============================================================================
 # Hard placement blockages
 # ============================================================================
 # A buffer of the script that would fall in a hard placement blockage (the

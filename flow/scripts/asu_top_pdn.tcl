@@ -21,6 +21,31 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # notch's obstructions keep every strap out of the notch.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
+# The read data pin band along the spine's south edge (asu_top_floorplan.tcl)
+# has no rows and gets no straps: M5 and M6 are obstructed there while the
+# grid is built, and asu_top_pdn_finish.tcl (POST_PDN_TCL) takes the
+# obstructions away again, so that the router keeps the band's tracks.
+set block [ord::get_db_block]
+set ::asu_pin_band_obstructions {}
+set band ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == 0 && ![$blockage isSoft]} {
+        if {$band ne ""} {
+            error "asu_top_pdn: more than one hard blockage on the die's south edge"
+        }
+        set band [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+if {$band eq ""} {
+    error "asu_top_pdn: no pin band blockage on the die's south edge"
+}
+set ::asu_pin_band_boxes [list $band]
+foreach name {M5 M6} {
+    lappend ::asu_pin_band_obstructions \
+        [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] {*}$band]
+}
+
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
