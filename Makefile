@@ -111,8 +111,11 @@ signoff-table:
 signoff-partition: partition-final
 	$(call signoff_step,$@,signoff run signoff/asu_partition.toml -j 4 $(SIGNOFF_RECORD))
 
+# The top's DRC deck runs about 50 minutes on 353 windows at 8 jobs (S10)
+# and is the longest of its checks, so the top takes 12 jobs: only the
+# project's own checks of the final layouts run beside it.
 signoff-top: top-final partition-views
-	$(call signoff_step,$@,signoff run signoff/asu_top.toml -j 8 $(SIGNOFF_RECORD))
+	$(call signoff_step,$@,signoff run signoff/asu_top.toml -j 12 $(SIGNOFF_RECORD))
 
 # Own checks of the final layouts
 check-scan: partition-final top-final

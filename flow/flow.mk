@@ -4,6 +4,14 @@
 
 FLOW_HOME       ?= /opt/orfs/flow
 FLOW_CORES      ?= 8
+# Detailed routing is most of each level's run (partition 82 to 93
+# minutes, top 120 to 123 on 8 threads, runs P13, T18 and T19) and runs
+# with no other heavy stage beside it in make signoff, so it takes more
+# threads. On the platform's gcd design the router gave the same
+# violations at every iteration and the same wires on every net at 1, 2
+# and 6 threads (runs/t19_t20_top_pin_band.rst, section 5); the closing
+# run compares each level's iteration counts with the 8-thread runs.
+ROUTE_CORES     ?= 14
 ASU_VALUE_LANES ?= 4
 
 # The platform assigns DONT_USE_CELLS outright, so the list goes on the
@@ -94,6 +102,8 @@ $(PARTITION_RESULTS)/3_place.odb: flow-force
 # two ORFS sessions in one work folder, and the top's synthesis can start
 # from the placed partition's views while the partition routes.
 $(PARTITION_RESULTS)/6_final.odb $(PARTITION_RESULTS)/6_final.gds &: $(PARTITION_RESULTS)/3_place.odb flow-force
+	$(PARTITION_FLOW) 5_1_grt
+	$(PARTITION_FLOW) NUM_CORES=$(ROUTE_CORES) 5_2_route
 	$(PARTITION_FLOW) finish
 
 # $(1) source stage, $(2) view folder
@@ -188,7 +198,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(PARTITION_VIEWS) $(TOP_LA
 	$(TOP_LAYOUT_FLOW) do-cts
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb
-	$(TOP_LAYOUT_FLOW) do-route
+	$(TOP_LAYOUT_FLOW) do-5_1_grt
+	$(TOP_LAYOUT_FLOW) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(TOP_LAYOUT_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(PARTITION_VIEWS) $(PARTITION_RESULTS)/6_final.gds
 	$(TOP_LAYOUT_FLOW) do-finish do-gds

@@ -1,0 +1,136 @@
+.. ===========================================================================
+.. t19_t20_top_pin_band.rst : runs T19 and T20, the top's last layout misses
+.. ===========================================================================
+
+=====================================================
+Runs T19 and T20: Routing Iterations, Pin Band, Hub Leaves
+=====================================================
+
+The closing run's top (T18, ``runs/s11_closing_run.rst``) left three
+layout items open: 5 routing violations at the spine's south edge (with
+the one short of the lvs check), 10 register clock pins over 60 ps at TT,
+and 1 pin over the 320 ps slew limit. Each was traced to its cause on
+T18's databases before a run was started.
+
+1 Causes, on T18's Databases
+============================
+
+Routing. The five violations sit at one read data pin. ``rd0_data[206]``
+is an M5 pin at x = 167.916 um; a VDD strap on M5 runs over it from
+y = 0.753 um up (x = 167.832 to 167.952 um), beside an M6 VDD strap along
+the edge (y = 0.753 to 1.041 um) and the strap's via stack down to the
+followpins at y = 1.35 um. The router ended with four M5 end-of-line
+spacings between ``rd0_data[206]`` and ``rd0_data[215]`` at (167.9, 0.31)
+um and the M4 short between VDD and ``net14667`` on that via stack. Of
+the 454 south M5 pins, 28 lie under an M5 strap or within one spacing of
+it, and 40 of the 606 M3 pins under a strap and its via stacks. The
+spine's edge has 1,069 slots for 1,060 pins (the plan's spine width), so
+the pins cannot step aside. At T18's fifth iteration 49 of its 62
+violations lay in the 20 x 20 um window at the spine's south-west edge.
+
+Clock pins. The 10 pins over 60 ps (``pkt_valid_pin``, ``pkt_first_pin``
+and eight ``pkt_data_pin`` registers, 66.2 to 67.3 ps) hang from one
+leaf, ``clkbuf_leaf_2_hub_clk_north`` (BUFx24 SLVT), which stands at
+y = 182.79 um, the row above the east channel, while its registers stand
+at y = 236 um under the notch. All 22 leaves of the hub's north tree
+stand in that row, 51 to 57 um from their registers (the other leaves'
+pins read 53 ps). The tree builder's report for that net gives a sink
+region of height 0 at y = 182.7 um (CTS-0024), so its clustered sinks
+were put in one row there. The area around the registers holds 35 to 54%
+cells, and the rows south of them are nearly empty, so it is not a
+legalizer's move.
+
+Slew pin. ``wire13786`` (BUFx6f) is the second of three repeaters that
+placement repair put on ``u_spine/res_data_launch[71]``, from the spine at
+(202.7, 274.3) um to the hub. Repair places repeaters along the net's
+Steiner tree, which runs over u_partition3; the legalizer moved this one
+98 um south into the east channel, 186 um of wire from its driver
+``wire10419``, against the repair's bound of 130 um. A second
+``repair_design`` with the same bounds on T18's placed database found
+272 nets over the bound once their repeaters stood legal, put 246 buffers
+on them, and that net's longest leg came to 142 um.
+
+2 Run T19: T18 Routed to 64 Iterations
+======================================
+
+T19 took T18's global routing as it stood (the closing clone's flow at
+commit dd78fcc, with ``DETAILED_ROUTE_END_ITERATION=64`` on the command
+line, 8 threads) and routed it again. Its first 20 iterations read
+exactly T18's counts (14,530, 1,424, ... 48, 7, 5, 5), and the 21st
+ended at 0 violations. Detailed routing took 123 minutes (7,397 s), two
+minutes more than T18, beside run T20. The flow's bound of 20 is
+therefore back at the platform's 64 (commit 994e6c1).
+
+3 Run T20: Pin Band, Hub Leaves, Wire Repair
+============================================
+
+Changes (commit 994e6c1), on T18's synthesis and the routed partition of
+run P12 (its views equal P13's byte for byte):
+
+- Floorplan: the spine's rows starting below y = 3.0 um are cut (the
+  band reaches 3.24 um), and a hard placement blockage covers the band
+  for the global placer. The power grid obstructs M5 and M6 there while
+  it is built (``asu_top_pdn.tcl``) and ``asu_top_pdn_finish.tcl``
+  (``POST_PDN_TCL``) takes the obstructions away and fails if a supply
+  shape of M5 or M6 is left in the band. On T20's floorplan the spine's
+  lowest M5 straps start at 3.217 (VSS) and 3.487 um (VDD), each over
+  the first followpin of its net.
+- Placement: repair runs again on the legal positions until it adds no
+  cell, at most 3 passes (``ASU_REPAIR_WIRE_PASSES``, the top only).
+  T20's placement: 232 cells in pass 2, 43 in pass 3, +1.5 ps setup at SS
+  (T18: +4.7 ps).
+- Tree stage: a leaf buffer whose loads are all registers and whose
+  registers' centre lies over 15 um from it moves there before the trees
+  are padded (``asu_top_clock_split.tcl``). The pin band's blockage is
+  taken away before the tree builder (``asu_top_htree.tcl``).
+- Detailed routing: at most 64 iterations.
+
+Two tree stages were stopped and their causes mended before the third:
+
+- T20a: with the pin band's blockage still in place, the tree builder
+  reported three blockages instead of four and stretched the south launch
+  trees' sink regions to y = -0.3 and 173.3 um, the south partitions'
+  extent, as if the blockage and the two partitions it abuts were one.
+  231 leaf buffers stood 15 to 79 um from their registers and hold repair
+  started from -238 ps; stopped.
+- T20b: with the blockage taken away, the tree builder's regions were
+  T18's again, and the 21 hub leaves moved 44 to 55 um. The trees were
+  padded before the move, so the hub's tree came 21 ps later than the
+  spine's mean at SS (+24.1 ps against +3.0 in T18). Hold repair then put
+  up to four delay cells (HB4xp67, 528 ps at SS) on the packet inputs
+  into the hub's registers, and global routing ended at -30.5 ps of
+  setup, -55.6 ps on ``pkt_data[40]`` into ``pkt_data_pin[40]``;
+  stopped. The leaves now move before the padding.
+
+T20c, the tree stage as committed: hub tree +5.3 ps from the partitions'
+mean at SS (1 pad), insertion 514.3 ps, skew between the spine's
+registers and the partitions' mean 85.9 ps (limit 100; one launch
+register of u_partition3 at 428.4 ps), setup +0.5 ps and hold +12.9 ps at
+SS after the stage's repair, worst register clock pin 84.9 ps at SS on
+placement parasitics (T18: 91.7 ps).
+
+T20c's global routing ended with no overflow (M2 10.9%, M3 22.1%, M5 20.2%
+of their resources), its repair put 171 buffers on 104 nets (T17: 179 on
+113), and the stage ended at +0.173 ps of setup at SS, hold repaired to
+the 15 ps margin.
+
+5 Router Threads
+================
+
+Detailed routing takes 82 to 93 minutes at the partition and 120 to 123
+at the top on 8 threads (P13, T18, T19), about half of the closing run's
+critical path, and in ``make signoff`` nothing heavy runs beside it. To
+see whether the router's result depends on its thread count, the
+platform's gcd design (431 routed nets) was taken through global routing
+once and detailed-routed three times from that database, at 1, 2 and 6
+threads: every run read 63, 9, 8 and 0 violations in its four
+iterations, 758 um of wire and 2,982 vias, and a listing of each net's
+wire length and shape count from the three databases was the same file
+(md5 531d1c1d...). This is a small design, so it shows no more than that
+the router's results do not follow its thread count there; the flow now
+routes both levels on ``ROUTE_CORES`` = 14 threads (``flow/flow.mk``),
+and the next closing run's iteration counts are to be compared with the
+8-thread runs' (P13: 20,842, 2,216, 1,384, 26, 10, 10, 0; T20c's below).
+The top's sign-off takes 12 jobs instead of 8 (``Makefile``), since its
+DRC deck, about 50 minutes on 353 windows at 8 jobs in S10, is its
+longest check.
