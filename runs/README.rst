@@ -451,6 +451,50 @@ flow of each run are given in its record.
      - 56,652 (top level)
      - not recorded
      - ``s11_closing_run.rst``
+   * - T19
+     - top
+     - T18's global routing routed to 64 iterations, to GDS; sign-off S12 (26 passed; open clocks, electrical)
+     - +10.0
+     - 0
+     - +6.2 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 56,652 (top level)
+     - 173,037 (die)
+     - ``t19_t20_top_pin_band.rst``
+   * - T20a
+     - top
+     - tree stage, stopped (the pin band's blockage merged with the south partitions in the tree builder)
+     - not reached
+     - not reached
+     - -238 before repair
+     - not run
+     - not run
+     - not counted
+     - not recorded
+     - ``t19_t20_top_pin_band.rst``
+   * - T20b
+     - top
+     - global routing, stopped (trees padded before the hub's leaves moved)
+     - -30.5
+     - not recorded
+     - +15.0 (repair margin)
+     - 0
+     - not run
+     - not counted
+     - not recorded
+     - ``t19_t20_top_pin_band.rst``
+   * - T20c
+     - top
+     - detailed routing, 0 violations after 9 iterations; the stage stopped on a net without wires
+     - +0.173 (global routing)
+     - 0
+     - +15.0 (repair margin)
+     - 0
+     - 0 router violations
+     - not counted
+     - not recorded
+     - ``t19_t20_top_pin_band.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at
@@ -475,5 +519,6 @@ routed partition of run P9, drawn with ``make partition-route-picture``.
 which holds the partition layout of run P11, with ``make top-gds-picture``
 (``flow/scripts/asu_gds_picture.py``).
 ``signoff.csv`` holds the main figures that ``signoff run --record`` wrote,
-the partition's from sign-off run S9 and the top's from S10, against
-which the check ``record`` compares every later run.
+the partition's from sign-off run S11 (the same as S9's) and the top's
+from S12 (run T19), against which the check ``record`` compares every
+later run.

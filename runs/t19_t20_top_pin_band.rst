@@ -2,9 +2,9 @@
 .. t19_t20_top_pin_band.rst : runs T19 and T20, the top's last layout misses
 .. ===========================================================================
 
-=====================================================
+==========================================================
 Runs T19 and T20: Routing Iterations, Pin Band, Hub Leaves
-=====================================================
+==========================================================
 
 The closing run's top (T18, ``runs/s11_closing_run.rst``) left three
 layout items open: 5 routing violations at the spine's south edge (with
@@ -61,7 +61,39 @@ ended at 0 violations. Detailed routing took 123 minutes (7,397 s), two
 minutes more than T18, beside run T20. The flow's bound of 20 is
 therefore back at the platform's 64 (commit 994e6c1).
 
-3 Run T20: Pin Band, Hub Leaves, Wire Repair
+3 Sign-off S12 of T19
+=====================
+
+``signoff run signoff/asu_top.toml -j 6 --record`` on T19's final
+layout, in a clone at commit 2f9cf82 (the closing clone's flow, whose
+``signoff/pending`` still held the row ``asu_top:slack``), with P12's
+routed partition and its sign-off S9 as the partition's views, GDS and
+earlier run. T19's GDS merge read P13's GDS; the two partition GDS files
+differ only in their BGNLIB and BGNSTR records (1 and 226 records, the
+time stamps), and P12's views equal P13's byte for byte. It ran 103
+minutes, beside run T20's routing. Its lines:
+
+::
+
+    PASS  lock placement size design structure grid equiv crossings
+          coverage macros parasitics corners power bench lvs routing
+          gatesim ir rtl exceptions constrained sdc mutants drc levels goals
+    OPEN  electrical   7 of 13 items passed   (wire13786/A 357.8 / 351.1 / 348.1 ps)
+    FAIL  slack        30 of 31 items passed  (nothing fails under asu_top:slack)
+    OPEN  clocks       8 of 10 items passed   (67.258 ps at TT, 10 of 8243 pins)
+    PASS  drc          3 of 3 items passed, 6206 s (353 of 1,764 windows;
+          164,967 markers of 18 stock-block rules not judged)
+    N/A   record       15 figures were written to runs/signoff.csv
+    SIGNOFF FAIL asu_top (not signed off): 26 passed; failed: slack;
+          open: clocks, electrical
+
+Its figures: setup +10.0 / +198.7 / +296.6 ps and hold +14.9 / +12.8 /
++6.2 ps at SS / TT / FF in both modes (T18's), 0 router violations,
+mutants 86.7% / 75.0%, coverage 100% / 100%, gate simulation 22 of 22,
+IR drop 1.49%, power 328.8 mW, 56,652 placed cells, die 173,037 um2.
+``runs/signoff.csv`` now holds S12's top rows.
+
+4 Run T20: Pin Band, Hub Leaves, Wire Repair
 ============================================
 
 Changes (commit 994e6c1), on T18's synthesis and the routed partition of
@@ -113,6 +145,23 @@ T20c's global routing ended with no overflow (M2 10.9%, M3 22.1%, M5 20.2%
 of their resources), its repair put 171 buffers on 104 nets (T17: 179 on
 113), and the stage ended at +0.173 ps of setup at SS, hold repaired to
 the 15 ps margin.
+
+
+T20c's detailed routing (8 threads, beside T19's sign-off) read 14,798,
+1,538, 785, 56, 9, 6, 5, 5 and 0 violations in 9 iterations and took 73
+minutes (4,373 s), against T18's 120 minutes and 20 iterations that
+ended at 5. Its first two iterations took 23 and 26 minutes (T18: 28
+and 38).
+
+The route stage then stopped: ORFS's check after the routing hook,
+``design_is_routed``, found a net without wires and the stage ended with
+"Design has unrouted nets." before it wrote ``5_2_route.odb``, so the 73
+minutes of routing were lost and nothing named the net. Of the database
+before routing, only the 8 nets that the H-tree script routes itself
+have no global-routing guide, as in T18, whose stage passed the same
+check. The routing hook now names such nets with ``design_is_routed
+-verbose`` and keeps the routed database as ``5_2_route_unrouted.odb``
+before the stage stops (``flow/scripts/asu_top_route_eco.tcl``).
 
 5 Router Threads
 ================

@@ -144,3 +144,16 @@ for {set asu_eco_round 1} {$asu_eco_round <= $asu_eco_rounds && [llength $asu_ec
     set asu_eco_markers [asu_eco::markers $asu_eco_report]
     puts "asu_top_route_eco: round $asu_eco_round, [llength $asu_eco_markers] violations after it"
 }
+
+# The stage fails after this hook when a net is left without wires
+# (ORFS's design_is_routed), and then writes no database. Run T20c's
+# routing ended so after 73 minutes at 0 violations, and nothing named
+# the net. The hook names such nets and keeps the routed database, so
+# that the cause can be read and the routing is not lost.
+if {![design_is_routed]} {
+    puts "asu_top_route_eco: nets without wires after detailed routing:"
+    design_is_routed -verbose
+    set asu_eco_kept [file join $::env(RESULTS_DIR) 5_2_route_unrouted.odb]
+    write_db $asu_eco_kept
+    puts "asu_top_route_eco: routed database kept as $asu_eco_kept"
+}

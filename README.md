@@ -18,20 +18,30 @@ most 49.96 ps at TT, IR drop 0.72% and a clean DRC deck, the same figures
 as run P12 and sign-off S9 to the last digit. Its top (layout run T18),
 the first routed top with the RTL that crosses the east channel from
 register to register (Morioka-ASU Specification, section 6), meets setup
-and hold in every corner and mode in its own sign-off (setup +10.0 /
-+198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps at SS / TT / FF; T13g
-missed setup by 30.0 ps), with 1 pin over the slew limit (T13g 8) and
-10 register clock pins over 60 ps at TT (worst 67.3 ps), but its detailed
-routing ended with 5 violations at the spine's south edge, under the read
-data pins, one of them a short to VDD that LVS by tracing finds, so its
-routing is not clean. The top's
-sign-off run had not ended when these figures were taken (its DRC deck
-runs about 70 minutes); the checks that had ended are in the table, and
-its slack check fails only on the pending row `asu_top:slack`, which no
-longer has a miss under it and is removed. Flat timing of T18 with P13
-meets hold and misses setup by 0.2 ps at SS on one input budget path,
-and the skew through the hierarchy reads 110.7 ps at SS against 100 ps.
-The open items are listed in `signoff/pending` and below.
+and hold in every corner and mode (setup +10.0 / +198.7 / +296.6 ps,
+hold +14.9 / +12.8 / +6.2 ps at SS / TT / FF), but its detailed routing,
+bounded at 20 iterations, ended with 5 violations at the spine's south
+edge, one of them a short to VDD.
+
+After S11 (`runs/t19_t20_top_pin_band.rst`): run T19 routed T18's global
+routing again to the platform's 64 iterations; its first 20 iterations
+read T18's counts exactly and the 21st ended at 0 violations. T19's whole
+sign-off run S12 passes 26 checks, among them routing, lvs, drc, gatesim,
+mutants and coverage; it leaves open the 10 register clock pins over
+60 ps at TT (67.3 ps) and the 1 pin over the slew limit (357.8 ps), and
+failed only on the stale pending row `asu_top:slack` of the clone it ran
+in. Both were traced to their causes on T18 (the hub's 22 leaf buffers
+51 to 57 um from their registers; a repeater legalized 98 um off its
+place), and with the south edge's violations (an M5 read data pin under
+an M5 strap) they are mended in the flow of commit 994e6c1. Its run T20
+routed in 9 iterations to 0 violations in 73 minutes (T18: 20 iterations,
+120 minutes, 5 left), but its route stage then stopped on a net left
+without wires, so T20 has no final layout yet and the fixes of the clock
+pins and the slew pin are not yet measured after routing. Flat timing
+(on T18 with P13) meets hold and misses setup by 0.2 ps at SS on one
+input budget path, and the skew through the hierarchy reads 110.7 ps at
+SS against 100 ps. The open items are listed in `signoff/pending` and
+below.
 
 ![Routed top, run T18, with the partitions of run P13](runs/top_layout.png)
 
@@ -58,13 +68,15 @@ to the spine through the east channel register to register.
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-Every figure comes from the closing run S11 (`runs/s11_closing_run.rst`,
+The figures come from the closing run S11 (`runs/s11_closing_run.rst`,
 flow of commit dd78fcc): the sign-off runs of the partition of layout
 run P13 and of the top of layout run T18, and the project's checks on
-their final layouts that the same `make signoff` ran. The top's sign-off
-run had not ended at this revision; where its check had not ended, the
-row says so and gives the last figure of S10 on run T13g (the RTL before
-the registered crossing) for comparison only. Figures with placement
+their final layouts that the same `make signoff` ran. S11's top sign-off
+did not end (its drc, gatesim and mutants checks were still running when
+the session that ran it ended). The top's rows therefore also give S12,
+the whole sign-off run (`signoff run -j 6 --record`) of run T19, which is
+T18's placement and tree routed to 64 iterations on the flow of dd78fcc;
+S12's timing, slew and clock figures equal S11's. Figures with placement
 parasitics are marked.
 
 | Target | Limit | Measured | Source | State |
@@ -88,12 +100,12 @@ parasitics are marked.
 | Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top: 10 of 8,243 register clock pins over 60 ps at TT, worst 67.3 ps at `u_spine/u_notch_pins/pkt_valid_pin` (S11 `clocks`; S10 on T13g: 1 pin at 85.8 ps) | S11 | top missed |
 | Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top 1 pin over at SS, TT and FF, `wire13786/A` at 357.8 ps at SS (S11; T13g 8 pins, worst 434.4 ps) | S11 | top missed |
 | Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: 0.95% VDD, 1.49% VSS (S11 `ir` passes; the analysis logs); S10 on T13g 0.96% / 1.22% | S11 | met |
-| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top: 5 router violations after 20 iterations (T18's detailed routing), the routing check fails on the same 5 (3 M5 end-of-line keep-outs and 1 M5 end-of-line spacing between `rd0_data[206]` and `rd0_data[215]`, 1 M4 short VDD to `net14667`), and LVS by tracing finds that short; drc had not ended at this revision | S11 | top missed |
-| Top sign-off | every check | S11's top run had not ended at this revision: pass for lock, placement, size, design, structure, grid, crossings, bench, equiv, parasitics, macros, corners, coverage, power, ir, rtl, exceptions, constrained and sdc; open: electrical (1 pin), clocks (10 pins); fail: routing (5 violations), lvs (1 short), slack (only its stale pending row, timing met); not ended: gatesim, mutants, drc | S11 | open |
+| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top T18: 5 router violations after 20 iterations, the routing check fails on the same 5 and LVS by tracing finds their short to VDD (S11); top T19: 0 router violations after 21 iterations, routing, lvs and drc pass (the deck clean on 353 of 1,764 windows, 164,967 markers of 18 stock-block rules not judged) (S12) | S11, S12 | met on T19 |
+| Top sign-off | every check | S12 (T19): SIGNOFF FAIL, 26 passed (among them routing, lvs, drc, gatesim, mutants, coverage, ir, levels); open: electrical (1 pin), clocks (10 pins); failed: slack, only on the stale pending row `asu_top:slack` of the clone it ran in (timing met). S11 (T18): routing and lvs failed, drc, gatesim and mutants did not end | S12, S11 | open |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top: S11's mutants check had not ended at this revision (S10: 86.7% / 75.0%, its 9 survivors worked through as equivalent in `tests/README.rst`) | S11, S10 | partition met, top not judged yet |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top passes in S11 (11 of 11 items; S10: 100% / 99.9%) | S11 | met |
-| Gate simulation | every run | 22 of 22 at the partition (S11); top: not ended at this revision (S10: 22 of 22) | S11 | partition met |
+| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top 86.7% / 75.0% (S12; its survivors worked through as equivalent in `tests/README.rst`) | S11, S12 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top 100% / 100% (S12; S11 passes, 11 of 11 items) | S11, S12 | met |
+| Gate simulation | every run | 22 of 22 at the partition (S11); 22 of 22 at the top (S12) | S11, S12 | met |
 | RTL against the final netlist | proof or random runs | partition passes (S11); top: passes (S11) | S11 | met |
 | Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (S11); top: 40 chains, 52,419 scan flops, longest 1,383, shift simulation pass (S11 `check-scan`) | `tests/scan/run_scan.sh` in S11 | met |
 | Four-state reset check | no unknown control output | pass | `make check-xcheck` in S11 | met |
@@ -163,12 +175,12 @@ in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
 Release 1.0 is not made. It is to be the commit on main whose `make
 signoff` run gives the README's figures with SIGNOFF PASS at both levels,
 and `signoff run --release` at each level passing too. In the closing run
-S11 the partition passes, but the top does not: its routing ends with 5
-violations (one of them a short to VDD that fails LVS by tracing), one
-pin is over the slew limit, 10 register clock pins are over 60 ps at TT,
-and flat timing misses the skew limit at SS and setup by 0.2 ps; its
-sign-off run had not ended at this revision. `signoff run --release` was therefore not run at either
-level.
+S11 the partition passes, but the top does not; T19's whole sign-off S12
+leaves the top's clock-pin slew (10 pins, 67.3 ps at TT) and one slew pin
+(357.8 ps) open, flat timing misses the skew limit at SS and setup by
+0.2 ps, and the flow of commit 994e6c1 that mends the first two has no
+final layout yet (run T20's route stage stopped on a net without wires).
+`signoff run --release` was therefore not run at either level.
 
 What `make handoff` builds in `build/handoff/`, one folder a level, from
 the final databases (S11's `handoff` target passed in 10 minutes): GDS,
@@ -179,55 +191,57 @@ the H-tree script (`flow/scripts/asu_top_htree.tcl`).
 
 ## Open items
 
-- The closing `make signoff` run S11 had not ended at this revision: the
-  partition passed (4 h 15 min from the start), the top's flow ended
-  6 h 38 min after the start (11:37) and its sign-off was running, with
-  the DRC deck the longest of its checks (70 minutes in S10). The whole
-  run therefore needs about 8 h on this machine, against the six hours
-  that the closure aims at. The top waits for the partition's routed
-  views, since its floorplan needs the routed abstract, and the two
-  detailed routings take 93 and 120 minutes. `runs/signoff.csv` holds the
-  partition's rows of S11 (unchanged from S9) and still the top's rows of
-  S10, since the top's sign-off had not written its own.
-- Routing at the top: 5 violations under the read data pins (below).
-- The top's layouts with the registered crossing: run T14's detailed
-  routing stuck at 767 violations at the spine's south edge, where 939
-  port buffers had been packed under the read data pins, so the ports are
-  now buffered before global placement into the placement groups
-  (`flow/scripts/asu_top_port_buffers.tcl`). Run T15's tree came late on
-  launch registers that the placer had put far from their partitions (the
-  scan-chain registers of u_partition2 at the north pins, 270 um from
-  its tap); the tree stage now hangs only the launch registers beside a
-  partition from its arm, copies clock gates by the spread of their
-  registers as well as their number, and builds leaves of at most 10
-  registers within 20 um, and placement repair bounds wires to 130 um
-  (runs T16, T16b, T17, `runs/t16_top_tree_launch.rst`). T17's routing
-  trial reached 62 violations in six iterations (T14 908), 49 of them at
-  the same south edge, shorts and spacings on M2 beside the read-data
-  port nets. The closing run's top (T18, the same placement and tree)
-  ended detailed routing after 20 iterations in 120 minutes with 5
-  violations at that edge: one M4 short to VDD beside a port buffer and
-  four M5 end-of-line spacings between `rd0_data[206]` and
-  `rd0_data[215]` at 0.3 um from the die's edge (its iterations read
-  9, 9, 9, 1, 1, 1, 1, 1, 48, 7, 5, 5 from the eighth on). The routing
-  ECO hook (`flow/scripts/asu_top_route_eco.tcl`) reports them but its
-  rounds are off: tried on a copy of T13g, its whole-die routing took
-  longer than a session's margin and made new violations.
-  Global placement holds the spine's cells in the strip and the port
-  registers in the hub by regions that are released before repair
-  (`flow/scripts/asu_top_regions.tcl`, `asu_top_channel_open.tcl`).
+- No `make signoff` run has ended whole. S11 needed about 8 h on this
+  machine (partition to its SIGNOFF PASS 4 h 15 min; the top's flow ended
+  6 h 38 min in; its sign-off then ran past the session), against the six
+  hours that the closure aims at. The top waits for the partition's
+  routed views, since its floorplan needs the routed abstract. Detailed
+  routing takes 82 to 93 minutes at the partition and took 120 minutes at
+  the top in T18, 73 in T20 with the pin band; both now run on 14
+  threads (`ROUTE_CORES`) and the top's sign-off on 12 jobs, which the
+  platform's gcd design showed to route the same at 1, 2 and 6 threads
+  (`runs/t19_t20_top_pin_band.rst`, section 5), not yet timed on this
+  design. `runs/signoff.csv` holds the partition's rows of S11 (unchanged
+  from S9) and the top's rows of S12 (T19).
+- Run T20 (flow of commit 994e6c1) has no final layout: its detailed
+  routing ended at 0 violations after 9 iterations, and the route stage
+  then stopped because a net had no wires (ORFS's `design_is_routed`),
+  without naming it; the routed database was not written. The routing
+  hook now names such nets and keeps the database
+  (`flow/scripts/asu_top_route_eco.tcl`). So the fixes of the flow of
+  994e6c1 are measured up to global routing only: hub tree +5.3 ps from
+  the partitions' mean, worst register clock pin 84.9 ps at SS on
+  placement parasitics (T18 91.7 ps), global routing with no overflow at
+  +0.173 ps.
+- Register clock pins at the top: 10 of 8,243 over 60 ps at TT, worst
+  67.3 ps (S11, S12), all on one of the 22 leaf buffers of the hub's
+  north tree, which the tree builder put 51 to 57 um south of their
+  registers. The tree stage now moves such leaves to their registers
+  (T20, not yet routed).
+- One top pin over the slew limit: `wire13786/A` at 357.8 ps at SS (S11,
+  S12), the input of a repeater that the legalizer moved 98 um off its
+  place into the east channel, 186 um from its driver. Placement repair
+  now runs again on the legal positions (T20: 232 and 43 more cells in
+  passes 2 and 3; not yet routed).
+- The top's detailed routing was bounded at 20 iterations in S11 and left
+  5 violations at the spine's south edge, where an M5 read data pin
+  (`rd0_data[206]`) lay under an M5 strap; with 64 iterations T18's
+  layout routes clean (T19), and the flow of 994e6c1 keeps the pin band
+  free of rows and M5 and M6 straps (T20: 0 violations after 9
+  iterations).
 - Skew through the hierarchy reads 110.7 ps (setup) and 151.5 ps (hold)
   flat at SS on T18 with P13, against 100 ps, and is met at FF (70.5 and
-  97.6 ps); T13g with P11 read 171.6 and 156.4 ps. The arrival spread over
-  every register and macro clock pin is 77.5 ps at SS, so the rest comes
-  from the clock gates' enable checks, which the flat check counts.
+  97.6 ps); T13g with P11 read 171.6 and 156.4 ps. Both worst pairs lie
+  in the spine (`build/flat/func-slow/clock_skew.rpt`): for setup, a
+  register of `partial_buffers[3].u_skid_buffer` (476.4 ps) into the
+  enable check of a clock gate of the same buffer (342.3 ps), 23.4 ps of
+  it credited back; for hold, two packet-parser registers at 397.9 and
+  507.1 ps, 42.3 ps credited back. The SDC's 5% early and late derates on
+  cell and net delays count in both, and the arrival spread over every
+  register and macro clock pin is 77.5 ps at SS.
 - Flat setup misses by 0.2 ps at SS on one input budget path
   (`pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`); the top's own
   sign-off of the same layout reads +10.0 ps.
-- One top pin over the slew limit: `wire13786/A` at 357.8 ps at SS, the
-  input of a repeater of the placement repair's wire bound that the
-  legalizer put in the channel between the east partitions, 186 um from
-  its driver in the spine strip.
 - P11's M3 corner-spacing marker lay in the router's own output, where
   OpenROAD's stand-alone check finds it and three more corner spacings
   that the router's last iteration did not count. P12's routing has none,
