@@ -382,22 +382,22 @@ open items of ``signoff/pending`` and of the closing run are listed below.
 ==========================  ==============================================
 Item                        State
 ==========================  ==============================================
-Top routing                 5 router violations at the spine's south edge
-                            under the read data pins after 20 iterations:
-                            one M4 short to VDD, four M5 end-of-line
-                            spacings between ``rd0_data[206]`` and
-                            ``rd0_data[215]`` (T18)
+Top routing                 T18 (S11): 5 router violations at the spine's
+                            south edge after 20 iterations; T19 (T18
+                            routed to 64 iterations): clean, routing,
+                            lvs and drc pass (S12)
 Top electrical              1 pin over the slew limit, ``wire13786/A`` at
-                            357.8 ps at SS (S11)
+                            357.8 ps at SS (S11, S12)
 Top clock-pin slew          10 register clock pins over 60 ps at TT,
-                            worst 67.3 ps (S11)
-Top LVS                     One short, VDD to ``net14667``, the router's
-                            M4 violation (S11)
-Top sign-off                Not ended at this revision; timing met (setup
-                            +10.0 ps, hold +6.2 ps at worst, S11; IR
-                            passes, 0.95% VDD and 1.49% VSS); DRC,
-                            mutants and gate simulation not yet judged
-                            on T18
+                            worst 67.3 ps (S11, S12)
+Top sign-off                S12 on T19: 26 checks pass; clocks and
+                            electrical open; timing met (setup +10.0 ps,
+                            hold +6.2 ps at worst; IR 1.49%)
+Flow of commit 994e6c1      Mends the two open items above and the
+                            routing at their causes; its run T20 has no
+                            final layout yet (its route stage stopped on
+                            a net without wires), so these views are not
+                            built from it
 Flat timing                 Setup -0.2 ps at SS on ``pkt_data[0]`` into
                             its notch pin register, hold met (T18 with
                             P13)
