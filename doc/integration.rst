@@ -396,8 +396,8 @@ Top sign-off                S12 on T19: 26 checks pass; clocks and
 Flow of commit 994e6c1      Mends the two open items above and the
                             routing at their causes; its run T20 has no
                             final layout yet (its route stage stopped on
-                            a net without wires), so these views are not
-                            built from it
+                            two H-tree nets without wires), so these views
+                            are not built from it
 Flat timing                 Setup -0.2 ps at SS on ``pkt_data[0]`` into
                             its notch pin register, hold met (T18 with
                             P13)

@@ -486,7 +486,7 @@ flow of each run are given in its record.
      - ``t19_t20_top_pin_band.rst``
    * - T20c
      - top
-     - detailed routing, 0 violations after 9 iterations; the stage stopped on a net without wires
+     - detailed routing, 0 violations after 9 iterations; the stage stopped on two H-tree nets without wires (lost in global routing)
      - +0.173 (global routing)
      - 0
      - +15.0 (repair margin)

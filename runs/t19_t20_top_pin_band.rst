@@ -163,6 +163,22 @@ check. The routing hook now names such nets with ``design_is_routed
 -verbose`` and keeps the routed database as ``5_2_route_unrouted.odb``
 before the stage stops (``flow/scripts/asu_top_route_eco.tcl``).
 
+The routing was run again from the same global routing on 14 threads
+(``ROUTE_CORES``), with that hook. It read the same violations at every
+iteration (14,798, 1,538, 785, 56, 9, 6, 5, 5, 0), took 45.9 minutes
+(2,751 s, beside the diagnosis sessions below), and named the two nets
+without wires: ``htree_arm_south`` and ``tap_clk_u_partition2``, two of
+the eight nets that the H-tree script routes itself and that global
+routing gives no guide. Both have their wires in T20c's ``4_cts.odb``
+(255 and 33 um) and none in its ``5_1_grt.odb``; the same nets kept
+theirs through T18's global routing, and the instances on them are
+unchanged (the same masters, all held dont_touch and FIRM, the
+partition LOCKED). The global-routing stage lost them, in a step not yet
+found. The hook before detailed routing
+(``flow/scripts/asu_top_route_guides.tcl``) now stops the stage at once
+when a net has neither guides nor wires: on T20c's global-routed
+database it fails and names the two nets, on T18's it passes.
+
 5 Router Threads
 ================
 
@@ -177,9 +193,12 @@ iterations, 758 um of wire and 2,982 vias, and a listing of each net's
 wire length and shape count from the three databases was the same file
 (md5 531d1c1d...). This is a small design, so it shows no more than that
 the router's results do not follow its thread count there; the flow now
-routes both levels on ``ROUTE_CORES`` = 14 threads (``flow/flow.mk``),
-and the next closing run's iteration counts are to be compared with the
-8-thread runs' (P13: 20,842, 2,216, 1,384, 26, 10, 10, 0; T20c's below).
+routes both levels on ``ROUTE_CORES`` = 14 threads (``flow/flow.mk``).
+On T20c's top the 14-thread routing read the 8-thread routing's
+violation counts at all nine iterations (section 4) in 45.9 minutes
+against 73 (the 8-thread run shared the machine with sign-off S12); its
+wires were not compared. The next closing run's partition is to be
+compared with P13's counts (20,842, 2,216, 1,384, 26, 10, 10, 0).
 The top's sign-off takes 12 jobs instead of 8 (``Makefile``), since its
 DRC deck, about 50 minutes on 353 windows at 8 jobs in S10, is its
 longest check.

@@ -179,7 +179,8 @@ S11 the partition passes, but the top does not; T19's whole sign-off S12
 leaves the top's clock-pin slew (10 pins, 67.3 ps at TT) and one slew pin
 (357.8 ps) open, flat timing misses the skew limit at SS and setup by
 0.2 ps, and the flow of commit 994e6c1 that mends the first two has no
-final layout yet (run T20's route stage stopped on a net without wires).
+final layout yet (run T20's route stage stopped on two H-tree nets that
+had lost their wires in global routing).
 `signoff run --release` was therefore not run at either level.
 
 What `make handoff` builds in `build/handoff/`, one folder a level, from
@@ -198,18 +199,21 @@ the H-tree script (`flow/scripts/asu_top_htree.tcl`).
   routed views, since its floorplan needs the routed abstract. Detailed
   routing takes 82 to 93 minutes at the partition and took 120 minutes at
   the top in T18, 73 in T20 with the pin band; both now run on 14
-  threads (`ROUTE_CORES`) and the top's sign-off on 12 jobs, which the
-  platform's gcd design showed to route the same at 1, 2 and 6 threads
-  (`runs/t19_t20_top_pin_band.rst`, section 5), not yet timed on this
-  design. `runs/signoff.csv` holds the partition's rows of S11 (unchanged
+  threads (`ROUTE_CORES`) and the top's sign-off on 12 jobs. The
+  platform's gcd design routed the same at 1, 2 and 6 threads, and T20's
+  top read the same violations at every iteration on 8 and 14 threads,
+  in 45.9 minutes on 14 (`runs/t19_t20_top_pin_band.rst`, section 5). `runs/signoff.csv` holds the partition's rows of S11 (unchanged
   from S9) and the top's rows of S12 (T19).
 - Run T20 (flow of commit 994e6c1) has no final layout: its detailed
   routing ended at 0 violations after 9 iterations, and the route stage
-  then stopped because a net had no wires (ORFS's `design_is_routed`),
-  without naming it; the routed database was not written. The routing
-  hook now names such nets and keeps the database
-  (`flow/scripts/asu_top_route_eco.tcl`). So the fixes of the flow of
-  994e6c1 are measured up to global routing only: hub tree +5.3 ps from
+  then stopped because two nets had no wires (ORFS's
+  `design_is_routed`): `htree_arm_south` and `tap_clk_u_partition2`,
+  which the H-tree script routes itself. They have their wires after the
+  tree stage and none after global routing, in a step not yet found
+  (T18 kept them). The hook before detailed routing now stops the stage
+  at once on such nets, and the one after it names them and keeps the
+  routed database. So the fixes of the flow of 994e6c1 are measured up
+  to global routing only: hub tree +5.3 ps from
   the partitions' mean, worst register clock pin 84.9 ps at SS on
   placement parasitics (T18 91.7 ps), global routing with no overflow at
   +0.173 ps.
