@@ -148,7 +148,9 @@ budgets and views to the chip.
 
 `make signoff` runs `signoff-partition`, `signoff-top`, `check-scan`,
 `check-xcheck`, `check-flat`, `check-cells`, `check-final-floorplan` and
-`handoff`, each to its end, and fails if any failed. Its sign-off runs
+`handoff`, each to its end, and fails if any failed. The flows run on
+`FLOW_CORES` = 8 threads and their detailed routing on `ROUTE_CORES` = 14;
+the partition's sign-off takes 4 jobs, the top's 12. Its sign-off runs
 take `--record` (`SIGNOFF_RECORD`), so that the run's figures are written
 to `runs/signoff.csv`. Its first whole run, S11, is recorded with the
 time of each stage in `runs/s11_closing_run.rst`: from the start to the
@@ -167,8 +169,12 @@ netlist as the placed partition's views, and `signoff --early` runs on it
 with the placed partition's views. CI passed ("ci: 2 passed, 0 failed") in
 21.1 minutes in a clean clone with an empty HOME on this machine, beside
 other flow and sign-off runs on about 7 of its 15 cores, against 31.9
-minutes before these changes (run C5, `runs/c5_ci_duration.rst`), and
-in 19.7 minutes on commit fb8b463, beside the top's flow run T15.
+minutes before these changes (run C5, `runs/c5_ci_duration.rst`), in
+19.7 minutes on commit fb8b463, beside the top's flow run T15, and in
+19.5 minutes (1,167 s) on commit 6821f6b in a fresh clone with HOME
+unset, beside run T20's detailed routing and sign-off S12 ("ci: 2
+passed, 0 failed"). The later commits change the top's routing hooks,
+records and documents, which CI does not run.
 
 ## Release
 
