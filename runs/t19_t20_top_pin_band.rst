@@ -173,7 +173,14 @@ routing gives no guide. Both have their wires in T20c's ``4_cts.odb``
 (255 and 33 um) and none in its ``5_1_grt.odb``; the same nets kept
 theirs through T18's global routing, and the instances on them are
 unchanged (the same masters, all held dont_touch and FIRM, the
-partition LOCKED). The global-routing stage lost them, in a step not yet
+partition LOCKED). A session that ran the global-routing stage's
+commands one by one on T20c's ``4_cts.odb`` and read both nets' wires
+after each found them intact after ``pin_access``, ``global_route``,
+design repair (171 buffers on 104 nets) and ``global_route
+-start_incremental`` with ``detailed_placement``, and gone after the
+``global_route -end_incremental`` that follows; no instance on either
+net moved, turned or changed its master, and no cell overlapped the tap
+buffer. Why the incremental route takes these two nets' wires is not yet
 found. The hook before detailed routing
 (``flow/scripts/asu_top_route_guides.tcl``) now stops the stage at once
 when a net has neither guides nor wires: on T20c's global-routed

@@ -215,8 +215,9 @@ the H-tree script (`flow/scripts/asu_top_htree.tcl`).
   then stopped because two nets had no wires (ORFS's
   `design_is_routed`): `htree_arm_south` and `tap_clk_u_partition2`,
   which the H-tree script routes itself. They have their wires after the
-  tree stage and none after global routing, in a step not yet found
-  (T18 kept them). The hook before detailed routing now stops the stage
+  tree stage and lose them in the incremental global route that follows
+  design repair (`global_route -end_incremental`), with no instance on
+  either net moved; why is not yet found (T18 kept them). The hook before detailed routing now stops the stage
   at once on such nets, and the one after it names them and keeps the
   routed database. So the fixes of the flow of 994e6c1 are measured up
   to global routing only: hub tree +5.3 ps from
