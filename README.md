@@ -35,8 +35,9 @@ in. Both were traced to their causes on T18 (the hub's 22 leaf buffers
 place), and with the south edge's violations (an M5 read data pin under
 an M5 strap) they are mended in the flow of commit 994e6c1. Its run T20
 routed in 9 iterations to 0 violations in 73 minutes (T18: 20 iterations,
-120 minutes, 5 left), but its route stage then stopped on a net left
-without wires, so T20 has no final layout yet and the fixes of the clock
+120 minutes, 5 left), but its route stage then stopped on two nets that
+the H-tree script routes itself and that had lost their wires in global
+routing, so T20 has no final layout yet and the fixes of the clock
 pins and the slew pin are not yet measured after routing. Flat timing
 (on T18 with P13) meets hold and misses setup by 0.2 ps at SS on one
 input budget path, and the skew through the hierarchy reads 110.7 ps at
