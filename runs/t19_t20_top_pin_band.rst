@@ -181,7 +181,17 @@ design repair (171 buffers on 104 nets) and ``global_route
 ``global_route -end_incremental`` that follows; no instance on either
 net moved, turned or changed its master, and no cell overlapped the tap
 buffer. Why the incremental route takes these two nets' wires is not yet
-found. The hook before detailed routing
+found. The stage now keeps them itself: its hook before global routing
+(``asu_top_grt_layers.tcl``) copies the wires of every net that has
+wires then (the tree's 8) onto nets without pins, and its hook after
+(``asu_top_grt_finish.tcl``, ``POST_GLOBAL_ROUTE_TCL``) puts them back
+on any net that lost them and removes the copies; on T20c's tree
+database a copy put back was equal to the original entry for entry.
+Run T20d, the global-routing stage again on T20c's tree database with
+these hooks: the same result (+0.173 ps), wires put back on
+``htree_arm_south`` and ``tap_clk_u_partition2``, both present in its
+``5_1_grt.odb`` (255 and 33 um), and the check before detailed routing
+passed. The hook before detailed routing
 (``flow/scripts/asu_top_route_guides.tcl``) now stops the stage at once
 when a net has neither guides nor wires: on T20c's global-routed
 database it fails and names the two nets, on T18's it passes.

@@ -127,6 +127,7 @@ export ASU_ROUTING_LAYERS     = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 # routes, so the detailed router reads the stage's guides back if so.
 export SKIP_ANTENNA_REPAIR  = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/asu_top_grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/asu_top_grt_finish.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 # Repair at global routing stalled in run T11: repair_timing spent over 20
 # minutes in the incremental global route of its setup moves at -184.6 ps,
