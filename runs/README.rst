@@ -495,6 +495,17 @@ flow of each run are given in its record.
      - not counted
      - not recorded
      - ``t19_t20_top_pin_band.rst``
+   * - T20d
+     - top
+     - global routing again on T20c's tree with the H-tree's wires kept; detailed routing running at this revision
+     - +0.173 (global routing)
+     - 0
+     - +15.0 (repair margin)
+     - 0
+     - not ended
+     - not counted
+     - not recorded
+     - ``t19_t20_top_pin_band.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at
