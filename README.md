@@ -74,7 +74,7 @@ flow of commit dd78fcc): the sign-off runs of the partition of layout
 run P13 and of the top of layout run T18, and the project's checks on
 their final layouts that the same `make signoff` ran. S11's top sign-off
 did not end (its drc, gatesim and mutants checks were still running when
-the session that ran it ended). The top's rows therefore also give S12,
+the machine's run was stopped). The top's rows therefore also give S12,
 the whole sign-off run (`signoff run -j 6 --record`) of run T19, which is
 T18's placement and tree routed to 64 iterations on the flow of dd78fcc;
 S12's timing, slew and clock figures equal S11's. Figures with placement
@@ -201,7 +201,7 @@ the H-tree script (`flow/scripts/asu_top_htree.tcl`).
 
 - No `make signoff` run has ended whole. S11 needed about 8 h on this
   machine (partition to its SIGNOFF PASS 4 h 15 min; the top's flow ended
-  6 h 38 min in; its sign-off then ran past the session), against the six
+  6 h 38 min in; its sign-off was stopped before it ended), against the six
   hours that the closure aims at. The top waits for the partition's
   routed views, since its floorplan needs the routed abstract. Detailed
   routing takes 82 to 93 minutes at the partition and took 120 minutes at
