@@ -497,12 +497,12 @@ flow of each run are given in its record.
      - ``t19_t20_top_pin_band.rst``
    * - T20d
      - top
-     - global routing again on T20c's tree with the H-tree's wires kept; detailed routing running at this revision
+     - global routing again on T20c's tree with the H-tree's wires kept; detailed routing 0 violations after 8 iterations; final stage running at this revision
      - +0.173 (global routing)
      - 0
      - +15.0 (repair margin)
      - 0
-     - not ended
+     - 0 router violations
      - not counted
      - not recorded
      - ``t19_t20_top_pin_band.rst``

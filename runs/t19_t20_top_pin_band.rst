@@ -191,7 +191,10 @@ Run T20d, the global-routing stage again on T20c's tree database with
 these hooks: the same result (+0.173 ps), wires put back on
 ``htree_arm_south`` and ``tap_clk_u_partition2``, both present in its
 ``5_1_grt.odb`` (255 and 33 um), and the check before detailed routing
-passed. The hook before detailed routing
+passed. Its detailed routing (14 threads) read 17,298, 1,818, 994, 72,
+10, 9, 9 and 0 violations in 8 iterations in 44.6 minutes (2,676 s), and
+the stage passed its check for unrouted nets. Its first iterations
+differ from T20c's, whose router did not see the two nets' wires. The hook before detailed routing
 (``flow/scripts/asu_top_route_guides.tcl``) now stops the stage at once
 when a net has neither guides nor wires: on T20c's global-routed
 database it fails and names the two nets, on T18's it passes.

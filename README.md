@@ -222,7 +222,9 @@ the H-tree script (`flow/scripts/asu_top_htree.tcl`).
   keeps a copy of the tree's wires and puts back any that it loses
   (`asu_top_grt_layers.tcl`, `asu_top_grt_finish.tcl`): run T20d, the
   same stage on T20c's tree database, kept both nets' wires, and its
-  detailed routing had not ended at this revision. The hook before detailed routing now stops the stage
+  detailed routing ended at 0 violations after 8 iterations in 44.6
+  minutes on 14 threads; its final stage and sign-off had not ended at
+  this revision. The hook before detailed routing now stops the stage
   at once on such nets, and the one after it names them and keeps the
   routed database. So the fixes of the flow of 994e6c1 are measured up
   to global routing only: hub tree +5.3 ps from
