@@ -377,32 +377,30 @@ provider. Their behaviour for simulation is the project's models in
 =================
 
 The partition is signed off (SIGNOFF PASS in S11); the top is not. The
-open items of ``signoff/pending`` and of the closing run are listed below.
+open items of ``signoff/pending`` and of the runs after the closing run
+are listed below.
 
 ==========================  ==============================================
 Item                        State
 ==========================  ==============================================
-Top routing                 T18 (S11): 5 router violations at the spine's
-                            south edge after 20 iterations; T19 (T18
-                            routed to 64 iterations): clean, routing,
-                            lvs and drc pass (S12)
-Top electrical              1 pin over the slew limit, ``wire13786/A`` at
-                            357.8 ps at SS (S11, S12)
-Top clock-pin slew          10 register clock pins over 60 ps at TT,
-                            worst 67.3 ps (S11, S12)
-Top sign-off                S12 on T19: 26 checks pass; clocks and
-                            electrical open; timing met (setup +10.0 ps,
-                            hold +6.2 ps at worst; IR 1.49%)
-Flow of commit 994e6c1      Mends the two open items above and the
-                            routing at their causes; its run T20 has no
-                            final layout yet (its route stage stopped on
-                            two H-tree nets without wires), so these views
-                            are not built from it
-Flat timing                 Setup -0.2 ps at SS on ``pkt_data[0]`` into
-                            its notch pin register, hold met (T18 with
-                            P13)
-Skew through the hierarchy  110.7 ps setup and 151.5 ps hold at SS
-                            against 100 ps, met at FF (T18 with P13)
+Top sign-off                S13 on run T20d (flow of commit 5ceaa4f): 25
+                            checks pass; routing, lvs, clocks and
+                            electrical failed only on stale pending rows,
+                            now removed; no whole run with the present
+                            pending list; timing met (setup +10.0 ps,
+                            hold +5.7 ps at worst), register clock pins
+                            at most 49.1 ps at TT, no slew pin over,
+                            IR 1.23%
+Closing run                 T20d did not come from one ``make signoff``
+                            of a fresh clone; the views of this hand-off
+                            are those of S11 (T18), whose top has 5
+                            router violations, 10 clock pins over 60 ps
+                            and 1 slew pin over the limit
+Flat timing                 Setup -3.7 ps at SS on ``pkt_data[1]`` into
+                            its notch pin register, hold met (T20d with
+                            P12)
+Skew through the hierarchy  107.3 ps setup and 164.7 ps hold at SS
+                            against 100 ps (T20d with P12)
 ==========================  ==============================================
 
 The hand-off has these limits of its own. The standalone SDCs name the

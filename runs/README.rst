@@ -497,14 +497,14 @@ flow of each run are given in its record.
      - ``t19_t20_top_pin_band.rst``
    * - T20d
      - top
-     - global routing again on T20c's tree with the H-tree's wires kept; detailed routing 0 violations after 8 iterations; final stage running at this revision
-     - +0.173 (global routing)
+     - T20c's tree, global routing with the H-tree's wires kept, to GDS; sign-off S13 (25 passed; routing, lvs, clocks and electrical failed only on their stale pending rows)
+     - +10.0
      - 0
-     - +15.0 (repair margin)
+     - +5.7 (FF)
      - 0
-     - 0 router violations
-     - not counted
-     - not recorded
+     - 0 router violations; drc passes
+     - 56,957 (top level)
+     - 173,037 (die)
      - ``t19_t20_top_pin_band.rst``
 
 The areas were measured for this table, one OpenROAD session a database
@@ -531,5 +531,5 @@ which holds the partition layout of run P11, with ``make top-gds-picture``
 (``flow/scripts/asu_gds_picture.py``).
 ``signoff.csv`` holds the main figures that ``signoff run --record`` wrote,
 the partition's from sign-off run S11 (the same as S9's) and the top's
-from S12 (run T19), against which the check ``record`` compares every
+from S13 (run T20d), against which the check ``record`` compares every
 later run.

@@ -222,3 +222,38 @@ compared with P13's counts (20,842, 2,216, 1,384, 26, 10, 10, 0).
 The top's sign-off takes 12 jobs instead of 8 (``Makefile``), since its
 DRC deck, about 50 minutes on 353 windows at 8 jobs in S10, is its
 longest check.
+
+6 Run T20d to GDS and Sign-off S13
+==================================
+
+T20d's final stage: the slew ECO swapped 85 drivers (5 pins over after
+on its own estimate, worst data 319.7 ps); the timing ECO started from
+-73.6 ps of setup and 3.4 ps of hold at SS on the extracted layout and
+made 64 setup and 1 hold swaps (its estimate +10.0 / +5.1 ps). The path
+behind the -73.6 ps was not read.
+
+Sign-off S13: ``signoff run signoff/asu_top.toml -j 12 --record`` in a
+clone at commit 3d6128b, with P12's routed partition and S9, 52 minutes
+(drc 3,035 s). ``SIGNOFF FAIL asu_top (not signed off): 25 passed;
+failed: routing, lvs, clocks, electrical``. Each of the four failed only
+on its pending row: "nothing fails under the pending row
+asu_top:routing: remove the row", and the same for ``asu_top:lvs``,
+``asu_top:clocks:slew/*`` and ``asu_top:electrical``; the rows are removed (commit
+31340d7). Passed among the rest: slack (30 of 30 items), drc (353 of
+1,764 windows, 163,434 markers of 18 stock-block rules not judged),
+gatesim 22 of 22, mutants 86.7% / 75.0%, coverage 100% / 100%, ir,
+rtl, sdc, levels, goals. Figures: setup +10.0 / +196.2 / +294.6 ps, hold
++29.6 / +19.0 / +5.7 ps at SS / TT / FF (func; shift setup +6,464.2 ps
+at SS, hold +5.7 ps at FF), register clock pins at most 49.1 ps at TT,
+clock skew 93.5 ps, 0 router violations, IR drop 1.23%, power 328.5 mW,
+56,957 placed cells, die 173,037 um2. ``runs/signoff.csv`` now holds
+S13's top rows.
+
+Flat timing, func mode at SS (``make flat-timing`` in the same clone;
+the make stopped at this session's miss, so func at FF and the shift
+sessions did not run): setup -3.7 ps on ``pkt_data[1]`` into
+``u_spine/u_notch_pins/pkt_data_pin[1]`` (TNS -5.2 ps), hold +16.1 ps,
+every boundary path passes (spine to partition +399.3 / +127.1 ps,
+partition to spine +419.9 / +60.1 ps), insertion 503.0 ps, tap spread
+2.9 ps, skew 107.3 ps setup and 164.7 ps hold against 100 ps, arrival
+spread over all sinks 109.4 ps.

@@ -23,26 +23,26 @@ hold +14.9 / +12.8 / +6.2 ps at SS / TT / FF), but its detailed routing,
 bounded at 20 iterations, ended with 5 violations at the spine's south
 edge, one of them a short to VDD.
 
-After S11 (`runs/t19_t20_top_pin_band.rst`): run T19 routed T18's global
-routing again to the platform's 64 iterations; its first 20 iterations
-read T18's counts exactly and the 21st ended at 0 violations. T19's whole
-sign-off run S12 passes 26 checks, among them routing, lvs, drc, gatesim,
-mutants and coverage; it leaves open the 10 register clock pins over
-60 ps at TT (67.3 ps) and the 1 pin over the slew limit (357.8 ps), and
-failed only on the stale pending row `asu_top:slack` of the clone it ran
-in. Both were traced to their causes on T18 (the hub's 22 leaf buffers
-51 to 57 um from their registers; a repeater legalized 98 um off its
-place), and with the south edge's violations (an M5 read data pin under
-an M5 strap) they are mended in the flow of commit 994e6c1. Its run T20
-routed in 9 iterations to 0 violations in 73 minutes (T18: 20 iterations,
-120 minutes, 5 left), but its route stage then stopped on two nets that
-the H-tree script routes itself and that had lost their wires in global
-routing, so T20 has no final layout yet and the fixes of the clock
-pins and the slew pin are not yet measured after routing. Flat timing
-(on T18 with P13) meets hold and misses setup by 0.2 ps at SS on one
-input budget path, and the skew through the hierarchy reads 110.7 ps at
-SS against 100 ps. The open items are listed in `signoff/pending` and
-below.
+After S11 (`runs/t19_t20_top_pin_band.rst`), the top's three layout
+misses were traced to their causes on T18 (an M5 read data pin under an
+M5 strap; the hub's 22 leaf buffers 51 to 57 um from their registers; a
+repeater legalized 98 um off its place) and mended in the flow (commits
+994e6c1 to 5ceaa4f). Run T20d, the top on that flow (T18's synthesis,
+P12's routed views), routed to 0 violations in 8 iterations in 44.6
+minutes on 14 threads. Its whole sign-off run S13 (`signoff run -j 12
+--record`) passes 25 checks, drc, gatesim, mutants, coverage, ir and
+slack among them: setup +10.0 / +196.2 / +294.6 ps, hold +29.6 / +19.0 /
++5.7 ps at SS / TT / FF, register clock pins at most 49.1 ps at TT, no
+pin over the slew limit, 0 router violations, IR drop 1.23%. Its four
+failed checks, routing, lvs, clocks and electrical, failed only because
+their pending rows had nothing under them; the rows are removed, and no
+whole sign-off run has yet been made with the pending list as it now
+stands. T20d is not the closing run: it did not come from one `make
+signoff` of a fresh clone. Flat timing of T20d with P12 meets hold
+(+16.1 ps at SS) and misses setup by 3.7 ps at SS on one input budget
+path (`pkt_data[1]`), and the skew through the hierarchy reads 107.3 ps
+(setup) and 164.7 ps (hold) at SS against 100 ps. The open items are
+listed in `signoff/pending` and below.
 
 ![Routed top, run T18, with the partitions of run P13](runs/top_layout.png)
 
@@ -76,15 +76,19 @@ their final layouts that the same `make signoff` ran. S11's top sign-off
 did not end (its drc, gatesim and mutants checks were still running when
 the machine's run was stopped). The top's rows therefore also give S12,
 the whole sign-off run (`signoff run -j 6 --record`) of run T19, which is
-T18's placement and tree routed to 64 iterations on the flow of dd78fcc;
-S12's timing, slew and clock figures equal S11's. Figures with placement
-parasitics are marked.
+T18's placement and tree routed to 64 iterations on the flow of dd78fcc,
+and S13, the whole sign-off run (`signoff run -j 12 --record`) of run
+T20d, the top on the flow of commit 5ceaa4f; where a row names S13, its
+figure is T20d's. Of flat timing and the project's checks, only the
+func-mode session at SS of `make flat-timing` ran on T20d (the make
+stopped at that session's miss). Figures with
+placement parasitics are marked.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
 | Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S11 (P13) | met |
 | Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S11 (P13) | met |
-| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup +10.0 / +198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps, both modes (the check's timing reports; the check fails only on its stale pending row); T13g (S10): setup -30.0 ps at SS | S11 (T18) | met |
+| Setup and hold, top, SS / TT / FF | WNS >= 0 | T20d (S13): setup +10.0 / +196.2 / +294.6 ps, hold +29.6 / +19.0 / +5.7 ps, both modes; T18 (S11) and T19 (S12): setup +10.0 / +198.7 / +296.6 ps, hold +14.9 / +12.8 / +6.2 ps | S13, S11 | met |
 | Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +391.3 / +119.2 ps, partition to spine +444.2 / +46.9 ps, `pt` paths +662.5 / +46.9 ps; whole design func SS -0.2 / +14.9 ps (one input budget path, `pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`), FF +277.4 / +6.2 ps; shift mode: setup +3,865.6 ps, hold +14.9 ps at SS; +4,990.1 / +6.2 ps at FF | `make flat-timing` on T18 with P13 (S11) | boundary met, design setup missed by 0.2 ps |
 | Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival (top 426.5 ps at SS, T18); sign-off `sdc` passes at the partition | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
@@ -98,15 +102,15 @@ parasitics are marked.
 | Insertion delay | <= 590 ps | flat 510.4 ps at SS, 334.2 ps at FF; 520.4 ps in the tree stage's own report | `make flat-timing` on T18 with P13 (S11) | met |
 | Skew through the hierarchy | <= 100 ps | flat 110.7 ps setup, 151.5 ps hold at SS; 70.5 / 97.6 ps at FF; arrival spread over every register and macro clock pin 77.5 ps at SS (T13g with P11: 171.6 / 156.4 ps) | `make flat-timing` on T18 with P13 (S11) | missed at SS |
 | H-tree tap arrival spread | <= 15 ps | flat 5.6 ps at SS, 4.8 ps at FF | `make flat-timing` on T18 with P13 (S11) | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11 `clocks`); top: 10 of 8,243 register clock pins over 60 ps at TT, worst 67.3 ps at `u_spine/u_notch_pins/pkt_valid_pin` (S11 `clocks`; S10 on T13g: 1 pin at 85.8 ps) | S11 | top missed |
-| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top 1 pin over at SS, TT and FF, `wire13786/A` at 357.8 ps at SS (S11; T13g 8 pins, worst 434.4 ps) | S11 | top missed |
-| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top: 0.95% VDD, 1.49% VSS (S11 `ir` passes; the analysis logs); S10 on T13g 0.96% / 1.22% | S11 | met |
-| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top T18: 5 router violations after 20 iterations, the routing check fails on the same 5 and LVS by tracing finds their short to VDD (S11); top T19: 0 router violations after 21 iterations, routing, lvs and drc pass (the deck clean on 353 of 1,764 windows, 164,967 markers of 18 stock-block rules not judged) (S12) | S11, S12 | met on T19 |
-| Top sign-off | every check | S12 (T19): SIGNOFF FAIL, 26 passed (among them routing, lvs, drc, gatesim, mutants, coverage, ir, levels); open: electrical (1 pin), clocks (10 pins); failed: slack, only on the stale pending row `asu_top:slack` of the clone it ran in (timing met). S11 (T18): routing and lvs failed, drc, gatesim and mutants did not end | S12, S11 | open |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps (S11); top T20d: at most 49.1 ps (S13); T18 and T19: 10 of 8,243 register clock pins over 60 ps, worst 67.3 ps (S11, S12) | S11, S13 | met on T20d |
+| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS (S11); top T20d: 0 pins over (S13); T18 and T19: 1 pin, `wire13786/A` at 357.8 ps at SS (S11, S12) | S11, S13 | met on T20d |
+| Static IR drop | <= 1% partition, 2% top | partition 0.69% VDD, 0.72% VSS (S11); top T20d 1.23% (S13), T18 0.95% VDD, 1.49% VSS (S11) | S11, S13 | met |
+| DRC, LVS, routing | clean | partition: routing 0 violations, DRC deck clean on 58 of 288 windows, stock-block rules not judged (S11); top T20d: 0 router violations after 8 iterations, lvs clean, the DRC deck clean on 353 of 1,764 windows, 163,434 markers of 18 stock-block rules not judged (S13; routing and lvs failed there only on their stale pending rows); T19 clean (S12); T18: 5 router violations and a short (S11) | S11, S13 | met on T20d |
+| Top sign-off | every check | S13 (T20d): SIGNOFF FAIL, 25 passed; failed: routing, lvs, clocks, electrical, each only because its pending row had nothing under it (the rows are removed); S12 (T19): 26 passed, clocks and electrical open. No whole run with the present pending list | S13, S12 | open: no SIGNOFF PASS yet |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top 86.7% / 75.0% (S12; its survivors worked through as equivalent in `tests/README.rst`) | S11, S12 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top 100% / 100% (S12; S11 passes, 11 of 11 items) | S11, S12 | met |
-| Gate simulation | every run | 22 of 22 at the partition (S11); 22 of 22 at the top (S12) | S11, S12 | met |
+| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0% (S11); top 86.7% / 75.0% (S12, S13; the survivors worked through as equivalent in `tests/README.rst`) | S11, S13 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions (S11); top 100% / 100% (S12, S13) | S11, S13 | met |
+| Gate simulation | every run | 22 of 22 at the partition (S11); 22 of 22 at the top (S12, S13) | S11, S13 | met |
 | RTL against the final netlist | proof or random runs | partition passes (S11); top: passes (S11) | S11 | met |
 | Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, pass (S11); top: 40 chains, 52,419 scan flops, longest 1,383, shift simulation pass (S11 `check-scan`) | `tests/scan/run_scan.sh` in S11 | met |
 | Four-state reset check | no unknown control output | pass | `make check-xcheck` in S11 | met |
@@ -181,14 +185,13 @@ records and documents, which CI does not run.
 
 Release 1.0 is not made. It is to be the commit on main whose `make
 signoff` run gives the README's figures with SIGNOFF PASS at both levels,
-and `signoff run --release` at each level passing too. In the closing run
-S11 the partition passes, but the top does not; T19's whole sign-off S12
-leaves the top's clock-pin slew (10 pins, 67.3 ps at TT) and one slew pin
-(357.8 ps) open, flat timing misses the skew limit at SS and setup by
-0.2 ps, and the flow of commit 994e6c1 that mends the first two has no
-final layout yet (run T20's route stage stopped on two H-tree nets that
-had lost their wires in global routing).
-`signoff run --release` was therefore not run at either level.
+and `signoff run --release` at each level passing too. The partition
+passes (S11). The top's layout T20d passes every sign-off check in S13
+but four that failed only on their stale pending rows, now removed, and
+no sign-off run of the top has passed whole; T20d did not come from one
+`make signoff` of a fresh clone; its flat timing misses setup by 3.7 ps
+and the skew limit at SS. `signoff run --release` was therefore not run
+at either level.
 
 What `make handoff` builds in `build/handoff/`, one folder a level, from
 the final databases (S11's `handoff` target passed in 10 minutes): GDS,
@@ -209,57 +212,42 @@ the H-tree script (`flow/scripts/asu_top_htree.tcl`).
   threads (`ROUTE_CORES`) and the top's sign-off on 12 jobs. The
   platform's gcd design routed the same at 1, 2 and 6 threads, and T20's
   top read the same violations at every iteration on 8 and 14 threads,
-  in 45.9 minutes on 14 (`runs/t19_t20_top_pin_band.rst`, section 5). `runs/signoff.csv` holds the partition's rows of S11 (unchanged
-  from S9) and the top's rows of S12 (T19).
-- Run T20 (flow of commit 994e6c1) has no final layout: its detailed
-  routing ended at 0 violations after 9 iterations, and the route stage
-  then stopped because two nets had no wires (ORFS's
-  `design_is_routed`): `htree_arm_south` and `tap_clk_u_partition2`,
-  which the H-tree script routes itself. They have their wires after the
-  tree stage and lose them in the incremental global route that follows
-  design repair (`global_route -end_incremental`), with no instance on
-  either net moved; why is not yet found (T18 kept them). The stage now
-  keeps a copy of the tree's wires and puts back any that it loses
-  (`asu_top_grt_layers.tcl`, `asu_top_grt_finish.tcl`): run T20d, the
-  same stage on T20c's tree database, kept both nets' wires, and its
-  detailed routing ended at 0 violations after 8 iterations in 44.6
-  minutes on 14 threads; its final stage and sign-off had not ended at
-  this revision. The hook before detailed routing now stops the stage
-  at once on such nets, and the one after it names them and keeps the
-  routed database. So the fixes of the flow of 994e6c1 are measured up
-  to global routing only: hub tree +5.3 ps from
-  the partitions' mean, worst register clock pin 84.9 ps at SS on
-  placement parasitics (T18 91.7 ps), global routing with no overflow at
-  +0.173 ps.
-- Register clock pins at the top: 10 of 8,243 over 60 ps at TT, worst
-  67.3 ps (S11, S12), all on one of the 22 leaf buffers of the hub's
-  north tree, which the tree builder put 51 to 57 um south of their
-  registers. The tree stage now moves such leaves to their registers
-  (T20, not yet routed).
-- One top pin over the slew limit: `wire13786/A` at 357.8 ps at SS (S11,
-  S12), the input of a repeater that the legalizer moved 98 um off its
-  place into the east channel, 186 um from its driver. Placement repair
-  now runs again on the legal positions (T20: 232 and 43 more cells in
-  passes 2 and 3; not yet routed).
-- The top's detailed routing was bounded at 20 iterations in S11 and left
-  5 violations at the spine's south edge, where an M5 read data pin
-  (`rd0_data[206]`) lay under an M5 strap; with 64 iterations T18's
-  layout routes clean (T19), and the flow of 994e6c1 keeps the pin band
-  free of rows and M5 and M6 straps (T20: 0 violations after 9
-  iterations).
-- Skew through the hierarchy reads 110.7 ps (setup) and 151.5 ps (hold)
-  flat at SS on T18 with P13, against 100 ps, and is met at FF (70.5 and
-  97.6 ps); T13g with P11 read 171.6 and 156.4 ps. Both worst pairs lie
-  in the spine (`build/flat/func-slow/clock_skew.rpt`): for setup, a
+  in 45.9 minutes on 14 (`runs/t19_t20_top_pin_band.rst`, section 5);
+  T20d's routing took 44.6 minutes on 14 threads. `runs/signoff.csv`
+  holds the partition's rows of S11 (unchanged from S9) and the top's
+  rows of S13 (T20d).
+- The top's three layout misses of S11 are closed in T20d's sign-off
+  S13 (`runs/t19_t20_top_pin_band.rst`): routing (0 violations; the pin
+  band keeps rows and M5 and M6 straps off the read data pins), register
+  clock pins (at most 49.1 ps at TT; leaf buffers moved to their
+  registers before padding) and slew (no pin over 320 ps; placement
+  repair again on legal positions). On the way, run T20c's route stage
+  stopped because two nets that the H-tree script routes itself,
+  `htree_arm_south` and `tap_clk_u_partition2`, lost their wires in the
+  incremental global route after design repair (`global_route
+  -end_incremental`), with no instance on them moved; why is not found.
+  The global-routing stage now keeps a copy of the tree's wires and puts
+  back any it loses, and the hook before detailed routing stops the
+  stage at once on a net with neither guides nor wires.
+- T20d's final stage ECO started from -73.6 ps of setup at SS on the
+  extracted layout and ended at +10.0 ps after 64 threshold-voltage
+  swaps, the figure that S13 confirms; the path behind the -73.6 ps was
+  not read.
+- Skew through the hierarchy reads 107.3 ps (setup) and 164.7 ps (hold)
+  flat at SS on T20d with P12, and 110.7 and 151.5 ps on T18 with P13,
+  against 100 ps; on T18 it is met at FF (70.5 and 97.6 ps), and T13g
+  with P11 read 171.6 and 156.4 ps. On T18 both worst pairs lie in the
+  spine (`build/flat/func-slow/clock_skew.rpt`): for setup, a
   register of `partial_buffers[3].u_skid_buffer` (476.4 ps) into the
   enable check of a clock gate of the same buffer (342.3 ps), 23.4 ps of
   it credited back; for hold, two packet-parser registers at 397.9 and
   507.1 ps, 42.3 ps credited back. The SDC's 5% early and late derates on
   cell and net delays count in both, and the arrival spread over every
-  register and macro clock pin is 77.5 ps at SS.
-- Flat setup misses by 0.2 ps at SS on one input budget path
-  (`pkt_data[0]` to `u_spine/u_notch_pins/pkt_data_pin[0]`); the top's own
-  sign-off of the same layout reads +10.0 ps.
+  register and macro clock pin is 77.5 ps at SS (T20d 109.4 ps).
+- Flat setup misses by 3.7 ps at SS on one input budget path
+  (`pkt_data[1]` to `u_spine/u_notch_pins/pkt_data_pin[1]`, T20d with
+  P12; 0.2 ps on `pkt_data[0]` on T18 with P13); the top's own sign-off
+  of the same layout reads +10.0 ps.
 - P11's M3 corner-spacing marker lay in the router's own output, where
   OpenROAD's stand-alone check finds it and three more corner spacings
   that the router's last iteration did not count. P12's routing has none,
