@@ -257,3 +257,9 @@ every boundary path passes (spine to partition +399.3 / +127.1 ps,
 partition to spine +419.9 / +60.1 ps), insertion 503.0 ps, tap spread
 2.9 ps, skew 107.3 ps setup and 164.7 ps hold against 100 ps, arrival
 spread over all sinks 109.4 ps.
+
+With the four rows removed, ``signoff run signoff/asu_top.toml --only
+electrical,clocks,routing -j 8 --out build/signoff/s13b`` on T20d in the
+same clone at commit 31340d7 printed ``PASS electrical 13 of 13``,
+``PASS routing 6 of 6`` and ``PASS clocks 10 of 10`` (``SIGNOFF
+PARTIAL``, 3 passed, the rest not run). lvs was not run again.

@@ -35,9 +35,10 @@ slack among them: setup +10.0 / +196.2 / +294.6 ps, hold +29.6 / +19.0 /
 +5.7 ps at SS / TT / FF, register clock pins at most 49.1 ps at TT, no
 pin over the slew limit, 0 router violations, IR drop 1.23%. Its four
 failed checks, routing, lvs, clocks and electrical, failed only because
-their pending rows had nothing under them; the rows are removed, and no
-whole sign-off run has yet been made with the pending list as it now
-stands. T20d is not the closing run: it did not come from one `make
+their pending rows had nothing under them; the rows are removed, and a
+run of electrical, clocks and routing alone on T20d with the pending
+list as it now stands passes all three (SIGNOFF PARTIAL); no whole
+sign-off run has yet been made with it. T20d is not the closing run: it did not come from one `make
 signoff` of a fresh clone. Flat timing of T20d with P12 meets hold
 (+16.1 ps at SS) and misses setup by 3.7 ps at SS on one input budget
 path (`pkt_data[1]`), and the skew through the hierarchy reads 107.3 ps
