@@ -116,6 +116,9 @@ define write_views
 	printf 'set asu_partition_latency {slow %s typical %s fast %s}\n' \
 	    $$(cat $(foreach corner,slow typical fast,$(2)/asu_partition_latency_$(corner).txt)) \
 	    > $(2)/asu_partition_clock.tcl
+	printf 'set asu_partition_late_early {slow {%s %s} typical {%s %s} fast {%s %s}}\n' \
+	    $$(cat $(foreach corner,slow typical fast,$(2)/asu_partition_late_$(corner).txt)) \
+	    >> $(2)/asu_partition_clock.tcl
 endef
 
 $(PARTITION_PLACE_VIEWS) &: $(PARTITION_RESULTS)/3_place.odb
@@ -387,6 +390,9 @@ define ci_write_views
 	printf 'set asu_partition_latency {slow %s typical %s fast %s}\n' \
 	    $$(cat $(foreach corner,slow typical fast,$(2)/asu_partition_latency_$(corner).txt)) \
 	    > $(2)/asu_partition_clock.tcl
+	printf 'set asu_partition_late_early {slow {%s %s} typical {%s %s} fast {%s %s}}\n' \
+	    $$(cat $(foreach corner,slow typical fast,$(2)/asu_partition_late_$(corner).txt)) \
+	    >> $(2)/asu_partition_clock.tcl
 endef
 
 # The top's synthesis takes only the partition's ports from its view, and

@@ -52,3 +52,34 @@ write_timing_model -library_name asu_partition_$view_corner $views/asu_partition
 if {$view_corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/asu_partition.lef
 }
+
+# Late and early mean register latency from the clock pin, for the top's
+# tree to match like for like: the top pads its spine trees until their
+# registers' mean late arrival at SS meets the taps' late arrival plus
+# this figure. The figure above is the midpoint of early and late with an
+# ideal clock edge; in run T20d the partitions' registers came 248.6 ps
+# after their clock pins flat at SS against its 228.2 ps, so that the
+# spine, padded to the midpoint, ran 21 ps ahead of the partitions. Read
+# after the model is written, with the clock pin driven at the transition
+# that the top's tap gives it (20.4 ps at SS at the tap's output in T20d).
+set clock_slew 20.0
+if {[info exists ::env(ASU_VIEW_CLOCK_SLEW)]} {
+    set clock_slew $::env(ASU_VIEW_CLOCK_SLEW)
+}
+set_input_transition $clock_slew [get_ports clk]
+set late  {}
+set early {}
+foreach pin [all_registers -clock_pins] {
+    if {[string match fakeregfile_* [get_property [$pin instance] ref_name]]} {
+        continue
+    }
+    lappend late  [get_property $pin arrival_max_rise]
+    lappend early [get_property $pin arrival_min_rise]
+}
+if {![llength $late]} {
+    error "asu_partition_views: no register clock pin has an arrival"
+}
+set latency_file [open $views/asu_partition_late_$view_corner.txt w]
+puts $latency_file [format "%.1f %.1f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] \
+    [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+close $latency_file

@@ -110,6 +110,127 @@ foreach net [$block getNets] {
 puts "asu_top_clock_split: [llength $::asu_leaf_moved] leaf buffers over $asu_leaf_move_distance um from their registers' centre moved"
 
 # ============================================================================
+# Registers on upper levels
+# ============================================================================
+# A register clock pin that the tree builder hung on a net of an upper
+# level, among the inputs of other clock buffers, skips the stages below
+# it: in run T20d u_spine/partition_rd_data[794] hung on the second level
+# of htree_launch_u_partition3's tree (moved by the far-sink split below
+# to a copy of that level's buffer) and its clock came 393.6 ps late at
+# SS, against 427.7 to 476.5 ps for the leaves of the spine's other trees
+# and 448 to 503 ps for the partitions' registers. With the SDC's derates
+# that pair read 164.7 ps of hold skew flat, against 100 ps. Each such pin
+# moves to the leaf net under that net whose driver lies nearest to it,
+# so that it gets a leaf's number of stages; the far-sink split below then
+# treats it as any other leaf's pin.
+proc asu_split_is_buffer {iterm} {
+    return [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]
+}
+
+# A buffer whose output drives something; the tree builder's dummy loads
+# drive no net.
+proc asu_split_drives {iterm} {
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        return 0
+    }
+    foreach load [[$output getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            return 1
+        }
+    }
+    return [llength [[$output getNet] getBTerms]]
+}
+
+proc asu_split_is_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
+}
+
+# Leaf nets under a net, through buffers: nets whose loads are registers alone
+proc asu_split_leaf_nets {net} {
+    set leaves {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set current [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set below {}
+        set other 0
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[asu_split_is_buffer $iterm]} {
+                if {[asu_split_drives $iterm]} {
+                    lappend below [[[$iterm getInst] findITerm Y] getNet]
+                }
+            } elseif {![asu_split_is_register $iterm]} {
+                set other 1
+            }
+        }
+        if {![llength $below] && !$other && $current ne $net} {
+            lappend leaves $current
+        }
+        lappend pending {*}$below
+    }
+    return $leaves
+}
+
+set ::asu_split_lifted {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} {
+        continue
+    }
+    set driver ""
+    set registers {}
+    set buffers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            if {[asu_split_is_buffer $iterm]} {
+                incr buffers [asu_split_drives $iterm]
+            } elseif {[asu_split_is_register $iterm]} {
+                lappend registers $iterm
+            }
+        }
+    }
+    if {$driver eq "" || !$buffers || ![llength $registers] || ![asu_split_is_buffer $driver]} {
+        continue
+    }
+    set leaves [asu_split_leaf_nets $net]
+    if {![llength $leaves]} {
+        error "asu_top_clock_split: [$net getName] drives registers and buffers but no leaf net lies under it"
+    }
+    if {[grt::have_routes]} {
+        error "asu_top_clock_split: [$net getName] would lose register pins on a globally routed database"
+    }
+    foreach iterm $registers {
+        lassign [asu_split_xy $iterm] x y
+        set best ""
+        set best_distance 0
+        foreach leaf $leaves {
+            foreach candidate [$leaf getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    lassign [asu_split_xy $candidate] leaf_x leaf_y
+                    set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+                    if {$best eq "" || $distance < $best_distance} {
+                        set best $leaf
+                        set best_distance $distance
+                    }
+                }
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        lappend ::asu_split_lifted [list [[$iterm getInst] getName] [$net getName] [$best getName]]
+        puts [format "asu_top_clock_split: %s moves from %s to the leaf net %s, %.1f um from its driver" \
+            [[$iterm getInst] getName] [$net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+    }
+}
+puts "asu_top_clock_split: [llength $::asu_split_lifted] register clock pins on upper levels moved to leaf nets"
+
+# ============================================================================
 # Far sinks
 # ============================================================================
 set ::asu_split_plan {}

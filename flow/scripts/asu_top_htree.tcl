@@ -1018,7 +1018,9 @@ puts "asu_top_htree: [llength $root_nets] spine tree roots and [llength $gated_n
 # ============================================================================
 # Called from the POST_CTS_TCL hook with clocks propagated. A partition's
 # registers see the tap's arrival plus the partition's own mean register
-# latency, read from the file named by ASU_PARTITION_CLOCK. Each spine tree
+# latency, read from the file named by ASU_PARTITION_CLOCK: its mean late
+# arrival at the slow corner and early arrival at the fast corner, as the
+# spine's registers are measured here (asu_partition_views.tcl). Each spine tree
 # whose mean register arrival at the slow corner falls short of that is
 # padded with delay buffers between its start buffer and the tree.
 
@@ -1067,12 +1069,19 @@ proc htree_partition_latency {} {
         error "asu_top_htree: ASU_PARTITION_CLOCK must name the partition's clock latency file"
     }
     source $::env(ASU_PARTITION_CLOCK)
+    if {![info exists asu_partition_late_early]} {
+        error "asu_top_htree: $::env(ASU_PARTITION_CLOCK) gives no late and early latency (views of an older flow)"
+    }
     foreach corner {slow fast} {
-        if {![dict exists $asu_partition_latency $corner]} {
-            error "asu_top_htree: $::env(ASU_PARTITION_CLOCK) gives no $corner latency"
+        if {![dict exists $asu_partition_late_early $corner] || [llength [dict get $asu_partition_late_early $corner]] != 2} {
+            error "asu_top_htree: $::env(ASU_PARTITION_CLOCK) gives no $corner late and early latency"
         }
     }
-    return $asu_partition_latency
+    # The slow corner's late and the fast corner's early mean, as the
+    # spine's registers are measured
+    return [dict create \
+        slow [lindex [dict get $asu_partition_late_early slow] 0] \
+        fast [lindex [dict get $asu_partition_late_early fast] 1]]
 }
 
 # Tap arrivals and the partitions' mean register arrival at each corner
@@ -1119,12 +1128,12 @@ proc htree_add_pad {start index} {
 }
 
 # A clock gate is padded at its clock input, one pad after another, each
-# new one next to the gate.
-proc htree_add_gate_pad {gate index} {
+# new one next to the gate; a leaf buffer at its input likewise.
+proc htree_add_input_pad {inst pin_name index} {
     set block [ord::get_db_block]
-    set clock [$gate findITerm CLK]
+    set clock [$inst findITerm $pin_name]
     set net [$clock getNet]
-    set name "[$gate getName]_pad$index"
+    set name "[$inst getName]_pad$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::htree_pad_cell] $name]
     set pad_net [odb::dbNet_create $block ${name}_clk]
     $pad_net setSigType CLOCK
@@ -1132,9 +1141,13 @@ proc htree_add_gate_pad {gate index} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $pad_net
     $clock connect $pad_net
-    $buffer setLocation {*}[$gate getLocation]
+    $buffer setLocation {*}[$inst getLocation]
     $buffer setPlacementStatus PLACED
     return $buffer
+}
+
+proc htree_add_gate_pad {gate index} {
+    return [htree_add_input_pad $gate CLK $index]
 }
 
 # Clock gates below a tree's start buffer, through buffers
@@ -1178,23 +1191,76 @@ proc htree_pad_units {} {
     return $units
 }
 
+# Leaf buffers of an ungated tree: buffers below its start buffer whose
+# loads are registers alone (the tree builder's dummy loads aside: in run
+# T22b the hub's early leaf drove six registers and an INVx3 dummy load)
+proc htree_tree_leaves {inst} {
+    set leaves {}
+    set pending [list [[$inst findITerm Y] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set sink [$iterm getInst]
+            if {![string match BUF* [[$sink getMaster] getName]]} {
+                continue
+            }
+            set output [[$sink findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
+            set buffers 0
+            set registers 0
+            foreach load [$output getITerms] {
+                if {![$load isInputSignal]} {
+                    continue
+                }
+                set master [[$load getInst] getMaster]
+                if {[regexp {^(BUF|INV)} [$master getName]]} {
+                    # The tree builder's dummy loads (buffers and
+                    # inverters) drive no net
+                    set below [[[$load getInst] findITerm Y] getNet]
+                    if {$below ne "NULL" && [llength [$below getITerms]] > 1} {
+                        incr buffers
+                    }
+                } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+                    incr registers
+                } else {
+                    incr buffers
+                }
+            }
+            if {$registers && !$buffers} {
+                lappend leaves $sink
+            } else {
+                lappend pending $output
+            }
+        }
+    }
+    return $leaves
+}
+
 # Pads go in until every unit's mean arrival is within the tolerance of
 # the target. The second pad of a unit measures its delay per pad, and
-# the rest are counted from it.
-proc htree_pad_trees {} {
-    set ::htree_pad_cell BUFx2_ASAP7_75t_L
-    set tolerance 10.0
-    set units [htree_pad_units]
+# the rest are counted from it. A unit is a tree at its start buffer, a
+# clock gate at its clock input or a leaf buffer at its input.
+proc htree_unit_registers {kind inst} {
+    switch -- $kind {
+        gate    { return [htree_registers [[$inst findITerm GCLK] getNet]] }
+        leaf    { return [htree_registers [[$inst findITerm Y] getNet]] }
+        default { return [htree_tree_registers $inst] }
+    }
+}
+
+proc htree_pad_rounds {units what tolerance} {
     set registers [dict create]
     set pads [dict create]
     set pad_delay [dict create]
     dict for {name unit} $units {
         lassign $unit kind inst
-        if {$kind eq "gate"} {
-            set pins [htree_registers [[$inst findITerm GCLK] getNet]]
-        } else {
-            set pins [htree_tree_registers $inst]
-        }
+        set pins [htree_unit_registers $kind $inst]
         if {![llength $pins]} {
             error "asu_top_htree: $name drives no register"
         }
@@ -1209,6 +1275,7 @@ proc htree_pad_trees {} {
         estimate_parasitics -placement
         lassign [htree_partition_targets] tap_pins tap_late tap_early target
         set wanted [dict create]
+        set late 0
         dict for {name unit} $units {
             set mean [htree_mean [lindex [htree_arrivals [dict get $registers $name]] 0]]
             if {[dict exists $last_added $name] && [dict get $last_added $name] && [dict get $pads $name] > [dict get $last_added $name]} {
@@ -1219,36 +1286,70 @@ proc htree_pad_trees {} {
             }
             dict set last_mean $name $mean
             dict set last_added $name 0
-            puts [format "asu_top_htree: round %d %-28s mean %6.1f ps, target %6.1f ps, %2d pads" \
-                $round $name $mean $target [dict get $pads $name]]
             set short [expr {$target - $mean}]
+            if {[lindex $unit 0] ne "leaf" || $short > $tolerance || [dict get $pads $name]} {
+                puts [format "asu_top_htree: round %d %-28s mean %6.1f ps, target %6.1f ps, %2d pads" \
+                    $round $name $mean $target [dict get $pads $name]]
+            }
             if {$short > $tolerance && [dict get $pad_delay $name] == 0.0} {
                 dict set wanted $name 1
             } elseif {$short > $tolerance} {
                 dict set wanted $name [expr {max(1, int($short / [dict get $pad_delay $name]))}]
             } elseif {$short < -$tolerance} {
-                puts "asu_top_htree: $name is later than the partitions, which pads can't mend"
+                incr late
+                if {[lindex $unit 0] ne "leaf"} {
+                    puts "asu_top_htree: $name is later than the partitions, which pads can't mend"
+                }
             }
         }
+        puts [format "asu_top_htree: %s round %d: %d of %d units short of %.1f ps by over %.1f ps, %d later by over that" \
+            $what $round [dict size $wanted] [dict size $units] $target $tolerance $late]
         if {![dict size $wanted]} {
             break
         }
         if {$round == 8} {
-            error "asu_top_htree: the spine trees are still short of the partitions' latency after padding"
+            error "asu_top_htree: the $what are still short of the partitions' latency after padding"
         }
         dict for {name count} $wanted {
             lassign [dict get $units $name] kind inst
             for {set pad 0} {$pad < $count} {incr pad} {
                 dict incr pads $name
-                if {$kind eq "gate"} {
-                    htree_add_gate_pad $inst [dict get $pads $name]
-                } else {
-                    htree_add_pad $inst [dict get $pads $name]
+                switch -- $kind {
+                    gate    { htree_add_gate_pad $inst [dict get $pads $name] }
+                    leaf    { htree_add_input_pad $inst A [dict get $pads $name] }
+                    default { htree_add_pad $inst [dict get $pads $name] }
                 }
             }
             dict set last_added $name $count
         }
     }
+    return $pads
+}
+
+# The trees and gates are padded to the target first. The leaves of the
+# ungated trees are then padded one by one: in run T22a's tree stage one
+# leaf of the hub's north tree (6 registers) stood 30 ps ahead of the
+# tree's other 21 leaves, and in T20d the hub's earliest register (434.5
+# ps at SS, against a tree mean of 468.3) bounded the flat setup skew at
+# 107.3 ps against 100.
+proc htree_pad_trees {} {
+    set ::htree_pad_cell BUFx2_ASAP7_75t_L
+    set tolerance 10.0
+    set units [htree_pad_units]
+    set pads [htree_pad_rounds $units "spine trees" $tolerance]
+
+    set leaf_units [dict create]
+    dict for {name unit} $units {
+        lassign $unit kind inst
+        if {$kind ne "tree"} {
+            continue
+        }
+        foreach leaf [htree_tree_leaves $inst] {
+            dict set leaf_units [$leaf getName] [list leaf $leaf]
+        }
+    }
+    puts "asu_top_htree: [dict size $leaf_units] leaf buffers under the ungated trees"
+    set leaf_pads [htree_pad_rounds $leaf_units "leaves" $tolerance]
 
     detailed_placement
     estimate_parasitics -placement
@@ -1256,11 +1357,12 @@ proc htree_pad_trees {} {
     dict for {name inst} [htree_trees] {
         $inst setDoNotTouch 1
     }
-    dict for {name unit} $units {
-        for {set pad 1} {$pad <= [dict get $pads $name]} {incr pad} {
+    dict for {name unit} [dict merge $units $leaf_units] {
+        set count [expr {[dict exists $pads $name] ? [dict get $pads $name] : [dict get $leaf_pads $name]}]
+        for {set pad 1} {$pad <= $count} {incr pad} {
             [$block findInst "${name}_pad$pad"] setDoNotTouch 1
         }
-        if {[lindex $unit 0] eq "tree" && [dict get $pads $name]} {
+        if {[lindex $unit 0] eq "tree" && $count} {
             [$block findInst "${name}_drive"] setDoNotTouch 1
         }
     }
@@ -1268,6 +1370,14 @@ proc htree_pad_trees {} {
     dict for {name unit} $units {
         if {[lindex $unit 0] eq "gate"} {
             incr ::htree_gate_pads [dict get $pads $name]
+        }
+    }
+    set ::htree_leaf_pads 0
+    set ::htree_padded_leaves 0
+    dict for {name count} $leaf_pads {
+        incr ::htree_leaf_pads $count
+        if {$count} {
+            incr ::htree_padded_leaves
         }
     }
 }
@@ -1295,7 +1405,7 @@ proc htree_report {file_name} {
     }
     puts $report ""
 
-    puts $report [format "Partition register latency from %s: slow %s ps, fast %s ps" \
+    puts $report [format "Partition register latency from %s: slow %s ps late, fast %s ps early" \
         $::env(ASU_PARTITION_CLOCK) [dict get $latency slow] [dict get $latency fast]]
     puts $report [format "Partition registers, mean arrival: slow %.1f ps, fast %.1f ps" $target_slow $target_fast]
     puts $report ""
@@ -1319,6 +1429,9 @@ proc htree_report {file_name} {
     }
     if {[info exists ::htree_gate_pads]} {
         puts $report [format "Pads at the clock gates of the gated trees: %d" $::htree_gate_pads]
+    }
+    if {[info exists ::htree_leaf_pads]} {
+        puts $report [format "Pads at the leaf buffers of the ungated trees: %d on %d leaves" $::htree_leaf_pads $::htree_padded_leaves]
     }
     puts $report [format "%-28s  %6d  %4s  %8.1f  %8.1f  %8.1f  %8.1f  %+8.1f" "all spine registers" [llength $all_late] "" \
         [tcl::mathfunc::min {*}$all_late] [htree_mean $all_late] [tcl::mathfunc::max {*}$all_late] \
