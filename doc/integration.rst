@@ -14,9 +14,9 @@ its north-east corner. The block is handed over as the GDS of both levels,
 the views of section 8, the pin tables, the port budgets and the H-tree
 script (``flow/scripts/asu_top_htree.tcl``). ``make handoff`` builds them into
 ``build/handoff``, one folder a level, from the final databases. The figures
-below come from the closing run S11 (the partition of layout run P13 and
-the top of layout run T18, ``runs/s11_closing_run.rst``) where its checks
-had ended, and otherwise from the runs named; each names the run or
+below come from the closing run S14 (the partition of layout run P14 and
+the top of layout run T21, ``runs/s14_closing_run.rst``, commit 3cb3577)
+unless another run is named; each names the run or
 sign-off run that gave it. The block is not signed off (section 10).
 
 1 Outline and Placement
@@ -136,24 +136,24 @@ track of the spine axis. A scripted H-tree carries it north on the spine
 axis to one tap at each partition's clock pin, and the spine's trees hang
 from it (Morioka-ASU Specification, section 4.1). The figures that the
 chip's tree must balance to are listed below. Insertion delay runs from the
-pin to the latest clock sink, from flat timing of T18 with P13 in the
-closing run S11. The mean register arrival is the reference of the port
+pin to the latest clock sink, from flat timing of T21 with P14 in the
+closing run S14. The mean register arrival is the reference of the port
 budgets (section 7).
 
 =======================================  ========  ========  ==============
 Item                                     SS        FF        Source
 =======================================  ========  ========  ==============
-Insertion delay, pin to latest sink      510.4 ps  334.2 ps  T18, flat
-Mean clock arrival at the top's          426.5 ps  see note  S11 hand-off
+Insertion delay, pin to latest sink      503.0 ps  329.2 ps  T21, flat
+Mean clock arrival at the top's          421.2 ps  see note  S14 hand-off
 registers
-Tap arrival spread                       5.6 ps    4.8 ps    T18, flat
-Slew at ``clk`` with the assumed driver  131.3 ps  see note  S11 hand-off
+Tap arrival spread                       2.9 ps    2.9 ps    T21, flat
+Slew at ``clk`` with the assumed driver  128.0 ps  see note  S14 hand-off
 =======================================  ========  ========  ==============
 
 The hand-off reads the mean arrival and the slew at SS, where its SDC
 names the reference register; S10 read 324.6 ps at TT and 269.2 ps at FF
-for T13g's tree, and T18's figures at TT and FF come with the top's
-sign-off report. The SDC assumes a ``BUFx4_ASAP7_75t_R`` with an ideal input driving
+for T13g's tree, and T21's figures at TT and FF come with the top's
+sign-off report (S14: 319.7 ps at TT and 264.3 ps at FF). The SDC assumes a ``BUFx4_ASAP7_75t_R`` with an ideal input driving
 ``clk``, as it drives every input, which gives the slews above at the pin.
 The Liberty views leave that driver out and take the chip's transition
 through their tables. The clock period is 1000 ps in ``func`` and 10 ns in
@@ -184,7 +184,7 @@ Ready latency of ``res`` (``res_ready`` in      4
 cycle c allows a row in cycle c + 4)
 ==============================================  ===========
 
-The netlists and views of the closing run S11 (runs P13 and T18) are built
+The netlists and views of the closing run S14 (runs P14 and T21) are built
 from this RTL and have these numbers.
 
 5 Scan
@@ -195,10 +195,10 @@ Every flip-flop is a scan flip-flop. Chain k runs from ``scan_in[k]`` to
 15 + 8g through ``u_partition<g>``. ``scan_en`` is held at 0 in ``func``
 and at 1 in ``shift`` by case analysis on the port, and it is never
 registered. Its paths are timed only in the flow's own mode, at 10 cycles
-of 1 ns, which is one shift period. The chains of the T18 layout are listed
+of 1 ns, which is one shift period. The chains of the T21 layout are listed
 below, from ``flow/check_floorplan.tcl`` on its final database and the
 ``tests/scan/run_scan.sh``, which traced and shifted all of them
-(52,419 scan flip-flops, 2,830 shift cycles, pass in S11).
+(52,419 scan flip-flops, 2,830 shift cycles, pass in S14).
 
 ==============  ===============  ========================================
 Chains          Flip-flops       Polarity
@@ -280,8 +280,8 @@ Read data inputs ``rd<g>_*``                       350 ps    3.0 ns
 Every output                                       500 ps    3.0 ns
 =================================================  ========  ========
 
-The top's budgets count from its spine registers: 426.5 ps after the edge
-at ``clk`` at SS (S11 hand-off, T18; S10 on T13g: 424.1 ps at SS, 324.6 ps
+The top's budgets count from its spine registers: 421.2 ps after the edge
+at ``clk`` at SS (S14 hand-off, T21; S11 on T18: 426.5 ps; S10 on T13g: 424.1 ps at SS, 324.6 ps
 at TT and 269.2 ps at FF). Each input is
 driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
 
@@ -297,7 +297,7 @@ Every output                  400 ps    3.0 ns
 ============================  ========  =========
 
 The partition's budgets count from its own registers: 265.7 ps after the
-edge at its ``clk`` pin at SS, 200.7 ps at TT and 164.9 ps at FF (S11), with
+edge at its ``clk`` pin at SS, 200.7 ps at TT and 164.9 ps at FF (S14), with
 the same driver and load as the top's.
 
 8 Views and Corners
@@ -376,31 +376,34 @@ provider. Their behaviour for simulation is the project's models in
 10 Not Signed Off
 =================
 
-The partition is signed off (SIGNOFF PASS in S11); the top is not. The
-open items of ``signoff/pending`` and of the runs after the closing run
-are listed below.
+Both levels pass the ``signoff`` command in the closing run S14 (commit
+3cb3577, release 1.0): ``asu_partition`` SIGNOFF PASS, with ``signoff run
+--release`` passing too, and ``asu_top`` SIGNOFF PASS. The block is not
+signed off as a whole: the project's flat timing of the assembled block
+misses, as listed below with the items of ``signoff/pending``.
 
 ==========================  ==============================================
 Item                        State
 ==========================  ==============================================
-Top sign-off                S13 on run T20d (flow of commit 5ceaa4f): 25
-                            checks pass; routing, lvs, clocks and
-                            electrical failed only on stale pending rows,
-                            now removed; no whole run with the present
-                            pending list; timing met (setup +10.0 ps,
-                            hold +5.7 ps at worst), register clock pins
-                            at most 49.1 ps at TT, no slew pin over,
-                            IR 1.23%
-Closing run                 T20d did not come from one ``make signoff``
-                            of a fresh clone; the views of this hand-off
-                            are those of S11 (T18), whose top has 5
-                            router violations, 10 clock pins over 60 ps
-                            and 1 slew pin over the limit
 Flat timing                 Setup -3.7 ps at SS on ``pkt_data[1]`` into
-                            its notch pin register, hold met (T20d with
-                            P12)
-Skew through the hierarchy  107.3 ps setup and 164.7 ps hold at SS
-                            against 100 ps (T20d with P12)
+                            its notch pin register (T21 with P14); hold
+                            met (+16.1 ps at SS, +5.7 ps at FF); the
+                            top's own sign-off of the layout meets setup
+                            (+10.0 ps)
+Skew through the hierarchy  107.3 ps setup and 164.7 ps hold at SS,
+                            86.5 and 118.0 ps at FF, against 100 ps (T21
+                            with P14); arrival spread over every clock
+                            sink 109.4 ps at SS. The measure counts clock
+                            gates' enable checks and, for hold, OpenSTA's
+                            reading of the reconvergence credit; it is to
+                            be settled (``runs/t22_top_clock_balance.rst``,
+                            section 6)
+Top release run             ``signoff run --release`` on the top had not ended when this text was written
+After the release           The flow on main after commit 13b1639 pads the
+                            spine's trees to the partitions' late latency:
+                            its trial T22c meets flat setup (+10.6 ps at
+                            SS) with an arrival spread of 76.6 ps; it has
+                            had no closing run, so this hand-off is 1.0's
 ==========================  ==============================================
 
 The hand-off has these limits of its own. The standalone SDCs name the

@@ -281,26 +281,36 @@ latency from its timing views.
 The clock budgets are listed below with the measured figures of the runs
 named (``runs/``).
 
-The figures of run T18 (the top of the closing run S11,
-``runs/s11_closing_run.rst``) come from the tree script's own report after
-the tree (placement parasitics, the tree's wires at M5's RC); the
-partition's latency is the mean of its registers in its routed timing
-view of run P13. The routed figures through both levels come from flat
+The figures of run T21 (the top of the closing run S14,
+``runs/s14_closing_run.rst``) come from the tree script's own report after
+the tree (placement parasitics, the tree's wires at M5's RC) and from flat
 timing of the closing run (``make flat-timing``, both levels' extracted
-parasitics), in ``runs/s11_closing_run.rst``.
+parasitics, T21 with P14); the partition's latency is the mean of its
+registers in its routed timing view of run P14.
 
 ==================================  ===========  =========  ==========================
-Item                                Limit        Plan       Measured at SS, T18
+Item                                Limit        Plan       Measured at SS, T21
 ==================================  ===========  =========  ==========================
-Tap arrival spread                  15 ps        0          0.2 ps after the tree
-Insertion delay, pin to any sink    590 ps       370 ps     520.4 ps after the tree
-Skew through the hierarchy          100 ps                  55.5 ps after the tree
+Tap arrival spread                  15 ps        0          0.2 ps after the tree,
+                                                            2.9 ps flat
+Insertion delay, pin to any sink    590 ps       370 ps     514.3 ps after the tree,
+                                                            503.0 ps flat
+Skew through the hierarchy          100 ps                  85.9 ps after the tree
                                                             (spine registers against
-                                                            the partitions' mean)
+                                                            the partitions' mean);
+                                                            flat 107.3 ps setup and
+                                                            164.7 ps hold (missed)
 Port to taps                                     120 ps     260.1 to 260.2 ps after
-                                                            the tree
-Tap to partition registers                       250 ps     228.2 ps mean (P13 views)
+                                                            the tree, 224.1 to
+                                                            227.1 ps flat
+Tap to partition registers                       250 ps     228.2 ps mean (P14 views,
+                                                            midway between early and
+                                                            late); 248.0 ps flat
 ==================================  ===========  =========  ==========================
+
+The flow on main after release 1.0 (commit 13b1639) pads the spine's trees
+to the partitions' late latency (251.0 ps at SS), since the spine had come
+out about 21 ps ahead of the partitions flat (``runs/t22_top_clock_balance.rst``).
 
 The path to the taps is longer than planned, since the die is larger than
 the plan's and the feed alone runs 177 um on M7.

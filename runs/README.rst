@@ -506,6 +506,61 @@ flow of each run are given in its record.
      - 56,957 (top level)
      - 173,037 (die)
      - ``t19_t20_top_pin_band.rst``
+   * - P14
+     - partition
+     - closing run S14, from synthesis to GDS, sign-off S14: SIGNOFF PASS (the layout of P12)
+     - +14.5
+     - 0
+     - +7.3
+     - 0
+     - 0 router violations, deck clean
+     - 84,907 (6 macros apart)
+     - 13,459
+     - ``s14_closing_run.rst``
+   * - T21
+     - top
+     - closing run S14, from synthesis to GDS (routing stopped once out of memory, taken up again), sign-off S14: SIGNOFF PASS (the layout of T20d)
+     - +10.0
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 56,957 (top level)
+     - 173,037 (die)
+     - ``s14_closing_run.rst``
+   * - T22a
+     - top
+     - tree stage on T20c's placement: register on an upper tree level moved to a leaf net, spine padded to the partitions' late latency
+     - -6.0 (tree stage)
+     - -12.5
+     - +11.2 (tree stage)
+     - not run
+     - not run
+     - not counted
+     - not recorded
+     - ``t22_top_clock_balance.rst``
+   * - T22b
+     - top
+     - tree stage, leaf pads (missed leaves with an inverter dummy load)
+     - -6.0 (tree stage)
+     - -9.7
+     - +11.2 (tree stage)
+     - not run
+     - not run
+     - not counted
+     - not recorded
+     - ``t22_top_clock_balance.rst``
+   * - T22c
+     - top
+     - tree stage with leaf pads, to GDS; sign-off slack, clocks and electrical pass; flat func setup met, skew figures over 100 ps at SS
+     - +10.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 router violations
+     - not counted
+     - not recorded
+     - ``t22_top_clock_balance.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at
@@ -526,10 +581,11 @@ synthesized cell counts per unit at 2, 4 and 8 lanes are in
 placed partition of run P4, drawn with ``make partition-picture``
 (``flow/scripts/asu_layout_picture.py``), and ``partition_route.png`` the
 routed partition of run P9, drawn with ``make partition-route-picture``.
-``top_layout.png`` is the routed top of run T13g drawn from its final GDS,
-which holds the partition layout of run P11, with ``make top-gds-picture``
+``top_layout.png`` is the routed top of run T21 (the closing run S14)
+drawn from its final GDS, which holds the partition layout of run P14,
+with the command of ``make top-gds-picture``
 (``flow/scripts/asu_gds_picture.py``).
 ``signoff.csv`` holds the main figures that ``signoff run --record`` wrote,
-the partition's from sign-off run S11 (the same as S9's) and the top's
-from S13 (run T20d), against which the check ``record`` compares every
+the partition's from sign-off run S14 (the same as S9's and S11's) and
+the top's from S14 (run T21, T20d's layout), against which the check ``record`` compares every
 later run.

@@ -57,7 +57,7 @@ if {$view_corner eq "slow"} {
 # tree to match like for like: the top pads its spine trees until their
 # registers' mean late arrival at SS meets the taps' late arrival plus
 # this figure. The figure above is the midpoint of early and late with an
-# ideal clock edge; in run T20d the partitions' registers came 248.6 ps
+# ideal clock edge; in run T20d the partitions' registers came 248.0 ps
 # after their clock pins flat at SS against its 228.2 ps, so that the
 # spine, padded to the midpoint, ran 21 ps ahead of the partitions. Read
 # after the model is written, with the clock pin driven at the transition
