@@ -41,20 +41,20 @@ of its 11,606,312.
 The partition's stages, from the ORFS logs of the clone (minutes, ended
 at):
 
-=====================  =======  ======
-Stage                  Minutes  Ended
-=====================  =======  ======
-Synthesis                  3.9  20:31
-Floorplan                  1.0  20:33
-Placement                 10.0  20:44 (placed views 20:45)
-Tree                       4.0  20:48
-Global routing            14.6  21:03
-Detailed routing          41.6  21:45, 0 violations
-Fill                       0.7  21:45
-Final stage and its ECO    8.0  21:53
-GDS                        0.3  21:54
-Routed views               2.7  21:57, one corner a session
-=====================  =======  ======
+=========================  =======  ======
+Stage                      Minutes  Ended
+=========================  =======  ======
+Synthesis                      3.9  20:31
+Floorplan                      1.0  20:33
+Placement                     10.0  20:44 (placed views 20:45)
+Tree                           4.0  20:48
+Global routing                14.6  21:03
+Detailed routing              41.6  21:45, 0 violations
+Fill                           0.7  21:45
+Final stage and its ECO        8.0  21:53
+GDS                            0.3  21:54
+Routed views                   2.7  21:57, one corner a session
+=========================  =======  ======
 
 Detailed routing read 20,842, 2,216, 1,384 ... 10, 10, 0 violations, the
 counts of P12 and P13, in 41.6 minutes on 14 threads against P13's 92.9
@@ -84,21 +84,21 @@ the top's flow)::
 3 Top: Run T21
 ==============
 
-=====================  =======  =========================================
-Stage                  Minutes  Ended
-=====================  =======  =========================================
-Synthesis                  2.1  20:47 (against the placed partition's views)
-Floorplan                  1.5  22:00 (started at 21:58, on the routed views)
-Placement                 23.8  22:24
-Tree                      11.1  22:35
-Global routing            ~11   22:46
-Detailed routing          40.7  23:27, stopped by the kernel (out of memory)
-Global routing again       7.9  23:46
-Detailed routing          49.3  00:35, 0 violations
-Fill                       0.7  00:36
-Final stage and its ECO    9.5  00:45 (64 setup and 1 hold swaps)
-GDS                        0.6  00:46
-=====================  =======  =========================================
+=========================  =======  =========================================
+Stage                      Minutes  Ended
+=========================  =======  =========================================
+Synthesis                      2.1  20:47 (against the placed partition's views)
+Floorplan                      1.5  22:00 (started at 21:58, on the routed views)
+Placement                     23.8  22:24
+Tree                          11.1  22:35
+Global routing                 ~11  22:46
+Detailed routing              40.7  23:27, stopped by the kernel (out of memory)
+Global routing again           7.9  23:46
+Detailed routing              49.3  00:35, 0 violations
+Fill                           0.7  00:36
+Final stage and its ECO        9.5  00:45 (64 setup and 1 hold swaps)
+GDS                            0.6  00:46
+=========================  =======  =========================================
 
 Placement and tree are T20c's: the same SHA-1 of ``3_5_place_dp.odb``
 (``cc17570a...``) and of ``4_1_cts.odb`` (``09fbf984...``). Global

@@ -23,19 +23,19 @@ the partitions), against the tree stage's own figures on placement
 parasitics (the stage estimates clock wires with M5's resistance and
 capacitance):
 
-==========================  ===========  =========  ==========
-Registers                   Tree stage   Final      Difference
-==========================  ===========  =========  ==========
-Taps (partition clock pin)  259.7        224.9      -34.8
-Spine north                 478.8        441.8      -37.0
-Spine south                 483.8        450.3      -33.5
-Hub north                   492.4        468.3      -24.1
-Launch into u_partition0    498.5        462.4      -36.1
-Launch into u_partition3    479.8        448.7      -31.1
-Gated (clock-gate subtrees) 491.8        463.7      -28.1
-Partition registers (flat)  488.3        472.1 to   -13.3 to
-                            (target)     475.0      -16.2
-==========================  ===========  =========  ==========
+============================  ===========  =========  ==========
+Registers                     Tree stage   Final      Difference
+============================  ===========  =========  ==========
+Taps (partition clock pin)    259.7        224.9      -34.8
+Spine north                   478.8        441.8      -37.0
+Spine south                   483.8        450.3      -33.5
+Hub north                     492.4        468.3      -24.1
+Launch into u_partition0      498.5        462.4      -36.1
+Launch into u_partition3      479.8        448.7      -31.1
+Gated (clock-gate subtrees)   491.8        463.7      -28.1
+Partition registers (flat)    488.3        472.1 to   -13.3 to
+                              (target)     475.0      -16.2
+============================  ===========  =========  ==========
 
 Every spine tree and the taps came out 24 to 37 ps earlier after
 routing than the tree stage estimated, but the partitions' registers
@@ -78,9 +78,12 @@ reference is later than the top's, and input paths into the spine lose
 that difference. The path also carries three hold buffers
 (HB4xp67, 399 ps of its 435 ps at SS), all three in the database after
 the tree stage's hold repair and none in the placed one, and at FF its hold slack reads
-+77.9 ps on the final layout against the 15 ps margin of repair: the
-estimates before routing made the hub's clock later at FF than the
-extracted layout does.
++77.9 ps on the final layout against the 15 ps margin of repair. Why
+the repair put in that much delay was not traced: a hold report of this
+path on the tree database (both corners loaded, placement parasitics
+with the platform's clock wire resistance and capacitance, not the tree
+stage's M5 values) put the hub's clock 168 ps after the reference
+register's, against 74.5 ps at FF on the extracted layout.
 
 2 Changes (commit 13b1639)
 ==========================

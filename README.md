@@ -235,8 +235,8 @@ and, at the top, the H-tree script (`flow/scripts/asu_top_htree.tcl`).
   register nearest the mean clock arrival; flat, the mean takes in the
   partitions' registers, which came about 21 ps after the spine's, and
   that input path carries three hold buffers (399 ps of its 435 ps at
-  SS) while its hold slack at FF reads +77.9 ps on the final layout
-  (the tree stage's hold repair on placement estimates). On the flow of
+  SS), all three put in by the tree stage's hold repair before routing,
+  while its hold slack at FF reads +77.9 ps on the final layout. On the flow of
   13b1639 the spine is padded to the partitions' late latency and T22c
   meets flat setup (+10.6 ps; input budget paths +19.2 ps); no closing
   run has used that flow.
