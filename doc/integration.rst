@@ -398,7 +398,8 @@ Skew through the hierarchy  107.3 ps setup and 164.7 ps hold at SS,
                             reading of the reconvergence credit; it is to
                             be settled (``runs/t22_top_clock_balance.rst``,
                             section 6)
-Top release run             ``signoff run --release`` on the top had not ended when this text was written
+Top release run             ``signoff run --release`` passes at both levels
+                            (top: 30 passed; partition: 29 passed)
 After the release           The flow on main after commit 13b1639 pads the
                             spine's trees to the partitions' late latency:
                             its trial T22c meets flat setup (+10.6 ps at

@@ -169,8 +169,10 @@ The 310 minutes run from the first make's start at 20:27 to 01:37, the
 ==========
 
 - ``asu_partition``: SIGNOFF PASS; ``--release`` SIGNOFF PASS.
-- ``asu_top``: SIGNOFF PASS; ``--release``: see the README's release
-  section.
+- ``asu_top``: SIGNOFF PASS; ``signoff run signoff/asu_top.toml --release
+  -j 12 --out build/signoff/release-top`` (01:37 to 02:26, 49 minutes):
+  ``SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna,
+  rebuilt, faults``.
 - Project checks: all pass but ``check-flat`` (flat setup -3.7 ps at SS;
   skew 107.3 / 164.7 ps at SS and 118.0 ps hold at FF against 100 ps).
   The block is therefore not signed off as a whole.

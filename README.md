@@ -100,7 +100,7 @@ commit 13b1639 (`runs/t22_top_clock_balance.rst`), not a closing run.
 | Static IR drop | <= 1% partition, 2% top | partition 0.72%; top 1.23% (8.6 mV) | S14 | met |
 | DRC, LVS, routing | clean | partition: routing 0 violations, lvs clean, DRC deck clean on its windows, stock-block rules not judged; top: 0 router violations after 8 iterations, lvs clean (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck), the DRC deck clean on 353 of 1,764 windows, 163,434 markers of 18 stock-block rules not judged | S14 | met |
 | Partition sign-off | every check | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 29 passed | S14 | met |
-| Top sign-off | every check | SIGNOFF PASS asu_top, 29 passed; `--release`: started at 01:37 UTC, not ended at this commit | S14 | met |
+| Top sign-off | every check | SIGNOFF PASS asu_top, 29 passed; `--release`: SIGNOFF PASS, 30 passed | S14 | met |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
 | Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0%; top 86.7% / 75.0% (the survivors worked through as equivalent in `tests/README.rst`) | S14 | met |
 | Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions; top 100% / 100% after the listed exclusions | S14 | met |
@@ -182,9 +182,11 @@ Release 1.0 is commit 3cb3577 on main, whose closing `make signoff` run
 S14 (`runs/s14_closing_run.rst`) gave the figures of this README.
 
 - Signed off by the `signoff` command: `asu_partition`, SIGNOFF PASS (28
-  passed) and `signoff run --release` SIGNOFF PASS (29 passed); `asu_top`
+  passed) and `signoff run --release` SIGNOFF PASS (`SIGNOFF PASS
+  asu_partition: 29 passed; not applicable: frozen, antenna, rebuilt,
+  levels, faults`); `asu_top`
   with its four partitions, SIGNOFF PASS (29 passed) and `signoff run
-  --release` started after it at 01:37 UTC; its verdict is not yet in this README.
+  --release` SIGNOFF PASS (`SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`, 49 minutes).
 - Not signed off: the block as a whole, because the project's flat timing
   of the assembled block misses (`check-flat`, the one failed target of
   S14): setup -3.7 ps at SS on `pkt_data[1]` into its notch pin register,
