@@ -17,7 +17,8 @@ and `signoff run --release` on it passes too (SIGNOFF PASS, 29 passed):
 setup +14.5 ps and hold +7.3 ps at worst, no pin over the slew limit,
 register clock pins at most 49.96 ps at TT, IR drop 0.72% and a clean DRC
 deck. Its top (layout run T21, the layout of run T20d to the last
-routing iteration) gives SIGNOFF PASS too (29 passed): setup +10.0 /
+routing iteration) gives SIGNOFF PASS too (29 passed; `signoff run
+--release`: SIGNOFF PASS, 30 passed): setup +10.0 /
 +196.2 / +294.6 ps and hold +29.6 / +19.0 / +5.7 ps at SS / TT / FF in
 both modes, register clock pins at most 49.1 ps at TT, no pin over the
 slew limit, 0 router violations, lvs and the DRC deck clean, IR drop
