@@ -5,7 +5,7 @@ SHELL  := /bin/bash
 PYTHON ?= python3
 export TMPDIR := /tmp
 
-.PHONY: help test model-test unit-test bench lanes cases
+.PHONY: help test model-test unit-test check-test bench lanes cases
 .PHONY: signoff-function signoff-early ci
 
 help:
@@ -23,7 +23,7 @@ build:
 # ============================================================================
 # Tests
 # ============================================================================
-test: model-test unit-test lanes bench
+test: model-test unit-test check-test lanes bench
 
 model-test:
 	$(PYTHON) -m unittest discover -s model -p 'test_*.py'
@@ -35,6 +35,9 @@ unit-test: | build
 	bash tests/unit/partition/run_ingress_score.sh
 	bash tests/unit/partition/run_partition_smoke.sh
 	bash tests/unit/spine/run.sh
+
+check-test:
+	bash tests/checks/run_clock_pairs.sh
 
 lanes: | build
 	bash tests/check_lanes.sh

@@ -552,7 +552,7 @@ flow of each run are given in its record.
      - ``t22_top_clock_balance.rst``
    * - T22c
      - top
-     - tree stage with leaf pads, to GDS; sign-off slack, clocks and electrical pass; flat func setup met, skew figures over 100 ps at SS
+     - tree stage with leaf pads, to GDS; sign-off slack, clocks and electrical pass; flat func setup met; skew over 100 ps at SS as ``report_clock_skew`` read it, 96.4 / 96.6 ps (setup / hold) in the reading of ``skew_measure.rst``
      - +10.6
      - 0
      - +8.5 (FF)
@@ -589,3 +589,7 @@ with the command of ``make top-gds-picture``
 the partition's from sign-off run S14 (the same as S9's and S11's) and
 the top's from S14 (run T21, T20d's layout), against which the check ``record`` compares every
 later run.
+
+``skew_measure.rst`` gives the flat check's two readings of clock skew
+through the hierarchy (global and local), why the local reading no longer
+takes ``report_clock_skew``'s figure, and the readings on T22c and S14.

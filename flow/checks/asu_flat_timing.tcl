@@ -336,7 +336,7 @@ set tap_limit       15.0
 
 # Sinks are register and macro clock pins, and clock gates are not sinks.
 # Arrivals are late rising arrivals and include the clk port's driving
-# cell from the SDC.
+# cell from the SDC. Global skew is the spread of these arrivals.
 set latest ""
 set earliest ""
 set unclocked 0
@@ -359,21 +359,98 @@ if {$latest ne ""} {
     lassign $latest insertion insertion_pin
     verdict [expr {$insertion <= $insertion_limit}] [format "insertion delay %-5s %-7s %7.1f ps  (limit %.0f)  %s" \
         $mode $corner $insertion $insertion_limit $insertion_pin]
-    puts [format "INFO  clock arrival spread over all sinks %7.1f ps  (%.1f at %s to %.1f at %s)" \
-        [expr {$insertion - [lindex $earliest 0]}] [lindex $earliest 0] [lindex $earliest 1] $insertion $insertion_pin]
+    set spread [expr {$insertion - [lindex $earliest 0]}]
+    verdict [expr {$spread <= $skew_limit}] [format "clock skew global %-5s %-7s %7.1f ps  (limit %.0f)  late arrivals, %.1f at %s to %.1f" \
+        $mode $corner $spread $skew_limit [lindex $earliest 0] [lindex $earliest 1] $insertion]
 }
 
-# Skew is taken over timed launch and capture pairs, with CRPR. It is the
-# clock arrival difference alone, so the uncertainty is set to zero now
-# that every slack has been read.
+# Local skew is read over every timed launch and capture pair of sinks,
+# with the reconvergence credit taken as each check takes it: launch late
+# minus capture early minus CRPR for setup, capture late minus launch early
+# minus CRPR for hold. report_clock_skew gives setup so, but for hold it
+# gives launch early minus capture late minus CRPR, which adds the credit
+# to the skew (T22c: 150.4 ps for a pair whose arrivals differ by 42.4 ps
+# after the credit), and it counts the enable checks of clock gates, which
+# the tree puts ahead of their registers on purpose. The timer's clk_skew
+# debug lines list every pair that report_clock_skew weighs, and
+# asu_clock_pairs.awk reads them through a FIFO. The timer's own worst
+# setup and hold skew must come out of the same lines, which shows that
+# every line was read. The uncertainty is set to zero first, now that every
+# slack has been read, so that skew is the clock arrival difference alone.
 set_clock_uncertainty 0 [all_clocks]
+set gate_file [file join $report_dir clock_gates.txt]
+set gate_pins {}
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    lappend gate_pins [get_full_name [get_pins [get_full_name $gate]/CLK]]
+}
+set file [open $gate_file w]
+puts $file [join $gate_pins \n]
+close $file
+
+set pair_script [file join [file dirname [file normalize [info script]]] asu_clock_pairs.awk]
+set pair_fifo   [file join $report_dir clock_pairs.fifo]
+file delete $pair_fifo
+exec mkfifo $pair_fifo
+set reader [open [list | awk -v gates=$gate_file -f $pair_script $pair_fifo 2>@1] r]
+
+# The timer's write to the FIFO would wait for ever without a reader, so a
+# reader is awaited here first. This end stays open until the timer has
+# closed its own, so that the reader sees one end of file.
+set holder ""
+for {set tries 0} {$tries < 300 && $holder eq ""} {incr tries} {
+    if {[catch {open $pair_fifo {WRONLY NONBLOCK}} holder]} {
+        set holder ""
+        after 100
+    }
+}
+set pairs {}
+if {$holder eq ""} {
+    verdict 0 "clock skew: no reader on $pair_fifo"
+    catch {close $reader}
+} else {
+    sta::set_debug clk_skew 2
+    sta::redirect_file_begin $pair_fifo
+    report_clock_skew -setup -digits 1
+    sta::redirect_file_end
+    sta::set_debug clk_skew 0
+    close $holder
+    set pairs [read $reader]
+    if {[catch {close $reader} message]} {
+        verdict 0 "clock skew: asu_clock_pairs.awk failed: $message"
+    }
+}
+file delete $pair_fifo
+
 set skew_file [file join $report_dir clock_skew.rpt]
 report_clock_skew -setup -digits 1 > $skew_file
 report_clock_skew -hold -digits 1 >> $skew_file
-foreach check {setup hold} {
-    set skew [expr {abs([worst_clock_skew -$check])}]
-    verdict [expr {$skew <= $skew_limit}] [format "clock skew %-5s %-5s %-7s %7.1f ps  (limit %.0f)" \
-        $check $mode $corner $skew $skew_limit]
+set timer_setup [worst_clock_skew -setup]
+set timer_hold  [worst_clock_skew -hold]
+puts [format "INFO  report_clock_skew %-5s %-7s setup %.1f ps, hold %.1f ps (clock gates included, hold credit added)" \
+    $mode $corner $timer_setup $timer_hold]
+
+set read_lines [regexp {LINES (\d+) (\d+) (\d+) (\d+) (\d+)} $pairs -> pair_count register_pairs gate_pairs report_lines unread]
+set read_timer [regexp {TIMER (\S+) (\S+)} $pairs -> timer_max timer_min]
+set read_setup [regexp {SETUP (\S+) ([^\n]*)} $pairs -> setup_skew setup_pair]
+set read_hold  [regexp {HOLD (\S+) ([^\n]*)} $pairs -> hold_skew hold_pair]
+if {!($read_lines && $read_timer && $read_setup && $read_hold)} {
+    verdict 0 "clock skew: pair summary not read: [string trim $pairs]"
+} else {
+    # The timer keeps the pair of largest magnitude, of either sign.
+    set timer_worst [expr {max(abs($timer_max), abs($timer_min))}]
+    set worst_read  [expr {max(abs($timer_setup), abs($timer_hold))}]
+    verdict [expr {$unread == 0 && abs($timer_worst - $worst_read) < 0.05}] \
+        [format "clock skew pairs: %d read (%d to registers and macros, %d to clock gates), %d not read, timer's worst %.1f ps read as %.1f" \
+        $pair_count $register_pairs $gate_pairs $unread $worst_read $timer_worst]
+    if {$unread} {
+        puts "INFO  first line not read: [lindex [regexp -inline {UNREAD ([^\n]*)} $pairs] 1]"
+    }
+    verdict [expr {$gate_pins ne "" && $register_pairs > 0}] \
+        "clock skew: [llength $gate_pins] clock gates, $register_pairs register and macro pairs"
+    verdict [expr {$setup_skew <= $skew_limit}] [format "clock skew setup %-5s %-7s %7.1f ps  (limit %.0f)  %s" \
+        $mode $corner $setup_skew $skew_limit $setup_pair]
+    verdict [expr {$hold_skew <= $skew_limit}] [format "clock skew hold  %-5s %-7s %7.1f ps  (limit %.0f)  %s" \
+        $mode $corner $hold_skew $skew_limit $hold_pair]
 }
 
 # The timer has no arrival at a hierarchical pin. Each tap is read at the

@@ -38,11 +38,15 @@ partitions), a register that the tree builder hung on an upper tree level
 moves to a leaf, and early leaves are padded. In trial T22c (T20c's
 placement, routed on that flow) flat setup is met (+10.6 ps at SS,
 input budget paths +19.2 ps) and the arrival spread over every clock
-sink drops from 109.4 to 76.6 ps at SS, but the flat script's skew
-figures still read 103.2 ps (setup) and 150.4 ps (hold) at SS against
-100 ps; its worst setup pair ends at a clock gate's enable check, and for
-hold OpenSTA's skew report counts the reconvergence credit against the
-pair (42.4 ps with the credit taken off). No `make signoff` has run on
+sink drops from 109.4 to 76.6 ps at SS. The flat check now reads skew
+in two ways (`runs/skew_measure.rst`): globally, as the spread of late
+arrivals over every register and macro clock pin, and locally, over every
+timed launch and capture pair of registers and macros with the
+reconvergence credit taken as the setup or hold check takes it. OpenSTA's
+own skew report, which the check read before, counts clock gates as
+captures and adds the credit to a hold pair's skew. On T22c the new
+readings are 76.6 ps (global), 96.4 ps (setup) and 96.6 ps (hold) at SS,
+and on S14's layout 109.4, 107.3 and 118.2 ps, so S14 misses either way. No `make signoff` has run on
 that flow. The open items are listed in `signoff/pending` and below.
 
 ![Routed top, run T21 of the closing run S14, with the partitions of run P14](runs/top_layout.png)
@@ -214,23 +218,16 @@ and, at the top, the H-tree script (`flow/scripts/asu_top_htree.tcl`).
 ## Open items
 
 - The flat skew through the hierarchy: the closing run S14's flat timing (T21 with
-  P14) reads 107.3 ps (setup) and 164.7 ps (hold) at SS and 86.5 and
-  118.0 ps at FF against 100 ps, the arrival spread over every register
-  and macro clock pin 109.4 ps at SS (393.6 ps at
-  `u_spine/partition_rd_data[794]`, a register that the tree builder hung
-  on the second level of its tree, to 503.0 ps at a partition macro). On the flow of commit
-  13b1639 (trial T22c with P12, `runs/t22_top_clock_balance.rst`) it
-  reads 103.2 ps (setup) and 150.4 ps (hold) at SS, 86.7 and 98.2 ps at
-  FF, with the arrival spread over every clock sink 76.6 ps at SS. The
-  flat script's measure is OpenSTA's `report_clock_skew` over every
-  timing check of the clock: its worst setup pair on T22c ends at a
-  clock gate's enable check (the gate sits upstream of its registers),
-  and for hold OpenSTA takes the reconvergence credit off the wrong
-  side, so that T22c's worst hold pair, two registers of one skid buffer
-  with 54.0 ps of common path pessimism, reads 150.4 ps where the hold
-  check itself sees 42.4 ps. The measure is to be settled against the
-  specification's meaning of skew and checked on a bad input before it
-  changes; until then the item stays open with the script's figures.
+  P14) read 107.3 ps (setup) and 164.7 ps (hold) at SS and 86.5 and
+  118.0 ps at FF against 100 ps with OpenSTA's `report_clock_skew`, and
+  109.4, 107.3 and 118.2 ps at SS (global, setup, hold) in the check's
+  present reading (`runs/skew_measure.rst`). The global spread runs from
+  393.6 ps at `u_spine/partition_rd_data[794]`, a register that the tree
+  builder hung on the second level of its tree, to 503.0 ps at a
+  partition macro. On the flow of commit 13b1639 (trial T22c with P12,
+  `runs/t22_top_clock_balance.rst`) the present reading gives 76.6, 96.4
+  and 96.6 ps at SS and 80.5, 86.7 and 97.2 ps at FF: within the limit,
+  with under 4 ps to spare, from no closing run yet.
 - The flat setup miss: S14's flat timing misses setup by 3.7 ps
   at SS on one input budget path (`pkt_data[1]` to
   `u_spine/u_notch_pins/pkt_data_pin[1]`), where the top's own sign-off
