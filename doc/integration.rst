@@ -14,10 +14,10 @@ its north-east corner. The block is handed over as the GDS of both levels,
 the views of section 8, the pin tables, the port budgets and the H-tree
 script (``flow/scripts/asu_top_htree.tcl``). ``make handoff`` builds them into
 ``build/handoff``, one folder a level, from the final databases. The figures
-below come from the closing run S14 (the partition of layout run P14 and
-the top of layout run T21, ``runs/s14_closing_run.rst``, commit 3cb3577)
-unless another run is named; each names the run or
-sign-off run that gave it. The block is not signed off (section 10).
+below come from the closing run S15 (the partition of layout run P15 and
+the top of layout run T23, ``runs/s15_closing_run.rst``, commit b448943)
+unless another run is named; each names the run or sign-off run that gave
+it. Section 10 gives the sign-off state.
 
 1 Outline and Placement
 =======================
@@ -136,24 +136,23 @@ track of the spine axis. A scripted H-tree carries it north on the spine
 axis to one tap at each partition's clock pin, and the spine's trees hang
 from it (Morioka-ASU Specification, section 4.1). The figures that the
 chip's tree must balance to are listed below. Insertion delay runs from the
-pin to the latest clock sink, from flat timing of T21 with P14 in the
-closing run S14. The mean register arrival is the reference of the port
+pin to the latest clock sink, from flat timing of T23 with P15 in the
+closing run S15. The mean register arrival is the reference of the port
 budgets (section 7).
 
 =======================================  ========  ========  ==============
 Item                                     SS        FF        Source
 =======================================  ========  ========  ==============
-Insertion delay, pin to latest sink      503.0 ps  329.2 ps  T21, flat
-Mean clock arrival at the top's          421.2 ps  see note  S14 hand-off
+Insertion delay, pin to latest sink      522.0 ps  348.4 ps  T23, flat
+Mean clock arrival at the top's          445.8 ps  see note  S15 hand-off
 registers
-Tap arrival spread                       2.9 ps    2.9 ps    T21, flat
-Slew at ``clk`` with the assumed driver  128.0 ps  see note  S14 hand-off
+Tap arrival spread                       3.8 ps    3.6 ps    T23, flat
+Slew at ``clk`` with the assumed driver  126.9 ps  see note  S15 hand-off
 =======================================  ========  ========  ==============
 
 The hand-off reads the mean arrival and the slew at SS, where its SDC
-names the reference register; S10 read 324.6 ps at TT and 269.2 ps at FF
-for T13g's tree, and T21's figures at TT and FF come with the top's
-sign-off report (S14: 319.7 ps at TT and 264.3 ps at FF). The SDC assumes a ``BUFx4_ASAP7_75t_R`` with an ideal input driving
+names the reference register; T23's figures at TT and FF come with the
+top's sign-off report (S15: 337.1 ps at TT and 277.5 ps at FF). The SDC assumes a ``BUFx4_ASAP7_75t_R`` with an ideal input driving
 ``clk``, as it drives every input, which gives the slews above at the pin.
 The Liberty views leave that driver out and take the chip's transition
 through their tables. The clock period is 1000 ps in ``func`` and 10 ns in
@@ -184,7 +183,7 @@ Ready latency of ``res`` (``res_ready`` in      4
 cycle c allows a row in cycle c + 4)
 ==============================================  ===========
 
-The netlists and views of the closing run S14 (runs P14 and T21) are built
+The netlists and views of the closing run S15 (runs P15 and T23) are built
 from this RTL and have these numbers.
 
 5 Scan
@@ -195,10 +194,10 @@ Every flip-flop is a scan flip-flop. Chain k runs from ``scan_in[k]`` to
 15 + 8g through ``u_partition<g>``. ``scan_en`` is held at 0 in ``func``
 and at 1 in ``shift`` by case analysis on the port, and it is never
 registered. Its paths are timed only in the flow's own mode, at 10 cycles
-of 1 ns, which is one shift period. The chains of the T21 layout are listed
+of 1 ns, which is one shift period. The chains of the T23 layout are listed
 below, from ``flow/check_floorplan.tcl`` on its final database and the
 ``tests/scan/run_scan.sh``, which traced and shifted all of them
-(52,419 scan flip-flops, 2,830 shift cycles, pass in S14).
+(52,419 scan flip-flops, 2,830 shift cycles, pass in S15).
 
 ==============  ===============  ========================================
 Chains          Flip-flops       Polarity
@@ -280,9 +279,9 @@ Read data inputs ``rd<g>_*``                       350 ps    3.0 ns
 Every output                                       500 ps    3.0 ns
 =================================================  ========  ========
 
-The top's budgets count from its spine registers: 421.2 ps after the edge
-at ``clk`` at SS (S14 hand-off, T21; S11 on T18: 426.5 ps; S10 on T13g: 424.1 ps at SS, 324.6 ps
-at TT and 269.2 ps at FF). Each input is
+The top's budgets count from its spine registers: 445.8 ps after the edge
+at ``clk`` at SS (S15 hand-off, T23, whose spine trees are padded to the
+partitions' late latency; S14 on T21: 421.2 ps). Each input is
 driven by a ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF.
 
 The partition's budgets (``signoff/asu_partition.budgets.toml``) are listed
@@ -297,7 +296,7 @@ Every output                  400 ps    3.0 ns
 ============================  ========  =========
 
 The partition's budgets count from its own registers: 265.7 ps after the
-edge at its ``clk`` pin at SS, 200.7 ps at TT and 164.9 ps at FF (S14), with
+edge at its ``clk`` pin at SS, 200.7 ps at TT and 164.9 ps at FF (S15), with
 the same driver and load as the top's.
 
 8 Views and Corners
@@ -373,38 +372,32 @@ LVS sees nothing of them, and the chip needs their layout from the memory
 provider. Their behaviour for simulation is the project's models in
 ``rtl/models/``.
 
-10 Not Signed Off
+10 Sign-off State
 =================
 
-Both levels pass the ``signoff`` command in the closing run S14 (commit
-3cb3577, release 1.0): ``asu_partition`` SIGNOFF PASS, with ``signoff run
---release`` passing too, and ``asu_top`` SIGNOFF PASS. The block is not
-signed off as a whole: the project's flat timing of the assembled block
-misses, as listed below with the items of ``signoff/pending``.
+Both levels pass the ``signoff`` command in the closing run S15 (commit
+b448943, release 1.1): ``asu_partition`` SIGNOFF PASS, with ``signoff run
+--release`` passing too, and ``asu_top`` SIGNOFF PASS, with ``signoff run --release``
+passing too. The
+project's own checks pass on the same layouts, the flat timing of the
+assembled block among them. The items below carry the least margin.
 
 ==========================  ==============================================
 Item                        State
 ==========================  ==============================================
-Flat timing                 Setup -3.7 ps at SS on ``pkt_data[1]`` into
-                            its notch pin register (T21 with P14); hold
-                            met (+16.1 ps at SS, +5.7 ps at FF); the
-                            top's own sign-off of the layout meets setup
-                            (+10.0 ps)
-Skew through the hierarchy  107.3 ps setup and 164.7 ps hold at SS,
-                            86.5 and 118.0 ps at FF, against 100 ps (T21
-                            with P14); arrival spread over every clock
-                            sink 109.4 ps at SS. The measure counts clock
-                            gates' enable checks and, for hold, OpenSTA's
-                            reading of the reconvergence credit; it is to
-                            be settled (``runs/t22_top_clock_balance.rst``,
-                            section 6)
-Top release run             ``signoff run --release`` passes at both levels
-                            (top: 30 passed; partition: 29 passed)
-After the release           The flow on main after commit 13b1639 pads the
-                            spine's trees to the partitions' late latency:
-                            its trial T22c meets flat setup (+10.6 ps at
-                            SS) with an arrival spread of 76.6 ps; it has
-                            had no closing run, so this hand-off is 1.0's
+Flat timing                 Setup +10.6 ps at SS and hold +7.3 ps at FF
+                            (T23 with P15), both modes; the top's own
+                            sign-off reads +10.6 ps and +8.5 ps
+Skew through the hierarchy  76.6 ps global, 96.4 ps setup and 96.6 ps
+                            hold over register pairs at SS, 97.2 ps hold
+                            at FF, against 100 ps; the worst pairs join
+                            the spine's result registers to its notch pin
+                            registers, with no reconvergence credit
+Standalone SDC              The ``func`` SDC of the hand-off gives +9.1 ps
+                            of setup and +27.0 ps of hold at SS on T23 in
+                            the hand-off's own timing session, against
+                            sign-off's +10.6 and +27.0 ps; the 1.5 ps of
+                            setup are not traced
 ==========================  ==============================================
 
 The hand-off has these limits of its own. The standalone SDCs name the

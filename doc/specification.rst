@@ -273,44 +273,53 @@ over more than 14 um, so that every copy drives at most 16 registers
 within 14 um without a tree of its own (the register clock pins' slew
 limit of 60 ps at TT). The gates of
 a gated tree are grouped by place, at most six within 40 um, each group
-behind a buffer of its own. Delay buffers then pad each ungated tree at its
-start and each gate at its clock input towards the partitions' mean
-register arrival, which is the tap arrival plus the partition's own
-latency from its timing views.
+behind a buffer of its own. A register that the tree builder hangs on an
+upper level of a tree moves to the nearest leaf. Delay buffers then pad
+each ungated tree at its start and each gate at its clock input towards
+the partitions' late register arrival at SS, which is the tap's late
+arrival plus the partition's late latency from its timing views (251.0
+ps, read at a 20 ps clock edge). Each leaf of an ungated tree that still
+comes early is padded on its own.
 
 The clock budgets are listed below with the measured figures of the runs
 named (``runs/``).
 
-The figures of run T21 (the top of the closing run S14,
-``runs/s14_closing_run.rst``) come from the tree script's own report after
+The figures of run T23 (the top of the closing run S15,
+``runs/s15_closing_run.rst``) come from the tree script's own report after
 the tree (placement parasitics, the tree's wires at M5's RC) and from flat
 timing of the closing run (``make flat-timing``, both levels' extracted
-parasitics, T21 with P14); the partition's latency is the mean of its
-registers in its routed timing view of run P14.
+parasitics, T23 with P15); the partition's latency is that of its routed
+timing view of run P15.
 
 ==================================  ===========  =========  ==========================
-Item                                Limit        Plan       Measured at SS, T21
+Item                                Limit        Plan       Measured at SS, T23
 ==================================  ===========  =========  ==========================
 Tap arrival spread                  15 ps        0          0.2 ps after the tree,
-                                                            2.9 ps flat
-Insertion delay, pin to any sink    590 ps       370 ps     514.3 ps after the tree,
-                                                            503.0 ps flat
-Skew through the hierarchy          100 ps                  85.9 ps after the tree
+                                                            3.8 ps flat
+Insertion delay, pin to any sink    590 ps       370 ps     537.8 ps after the tree,
+                                                            522.0 ps flat
+Skew through the hierarchy          100 ps                  35.8 ps after the tree
                                                             (spine registers against
                                                             the partitions' mean);
-                                                            flat 107.3 ps setup and
-                                                            164.7 ps hold (missed)
+                                                            flat 76.6 ps global,
+                                                            96.4 ps setup and 96.6
+                                                            ps hold over register
+                                                            pairs
 Port to taps                                     120 ps     260.1 to 260.2 ps after
-                                                            the tree, 224.1 to
-                                                            227.1 ps flat
-Tap to partition registers                       250 ps     228.2 ps mean (P14 views,
-                                                            midway between early and
-                                                            late); 248.0 ps flat
+                                                            the tree, 221.7 to
+                                                            225.4 ps flat
+Tap to partition registers                       250 ps     251.0 ps late and 216.4
+                                                            ps early mean (P15
+                                                            views, 20 ps clock edge)
 ==================================  ===========  =========  ==========================
 
-The flow on main after release 1.0 (commit 13b1639) pads the spine's trees
-to the partitions' late latency (251.0 ps at SS), since the spine had come
-out about 21 ps ahead of the partitions flat (``runs/t22_top_clock_balance.rst``).
+Flat skew is read in two ways, both held to the limit at every mode and
+corner. Global skew is the spread of late clock arrivals over every
+register and macro clock pin. Local skew is taken over every timed launch
+and capture pair whose capture is a register or a macro, as launch late
+minus capture early minus the reconvergence credit for setup and capture
+late minus launch early minus the credit for hold. Clock gates are nodes
+of the tree, not sinks, in both (``runs/skew_measure.rst``).
 
 The path to the taps is longer than planned, since the die is larger than
 the plan's and the feed alone runs 177 um on M7.

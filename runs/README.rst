@@ -561,6 +561,28 @@ flow of each run are given in its record.
      - not counted
      - not recorded
      - ``t22_top_clock_balance.rst``
+   * - P15
+     - partition
+     - closing run S15, from synthesis to GDS, sign-off S15: SIGNOFF PASS, ``--release`` PASS (the layout of P12)
+     - +14.5
+     - 0
+     - +7.3
+     - 0
+     - 0 router violations, deck clean
+     - 84,907 (6 macros apart)
+     - 13,459
+     - ``s15_closing_run.rst``
+   * - T23
+     - top
+     - closing run S15, from synthesis to GDS, sign-off S15: SIGNOFF PASS (the layout of T22c); flat timing and skew met
+     - +10.6
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0 router violations; drc passes
+     - 57,344 (top level)
+     - 173,037 (die)
+     - ``s15_closing_run.rst``
 
 The areas were measured for this table, one OpenROAD session a database
 on one thread, wherever the run's database remains: P4, P5 and T5 at
@@ -580,14 +602,15 @@ synthesized cell counts per unit at 2, 4 and 8 lanes are in
 ``cell_counts.rst``. The layout picture ``partition_place.png`` is the
 placed partition of run P4, drawn with ``make partition-picture``
 (``flow/scripts/asu_layout_picture.py``), and ``partition_route.png`` the
-routed partition of run P9, drawn with ``make partition-route-picture``.
-``top_layout.png`` is the routed top of run T21 (the closing run S14)
-drawn from its final GDS, which holds the partition layout of run P14,
+routed partition of run P15 (the closing run S15), drawn from its final
+DEF with the command of ``make partition-route-picture``.
+``top_layout.png`` is the routed top of run T23 (the closing run S15)
+drawn from its final GDS, which holds the partition layout of run P15,
 with the command of ``make top-gds-picture``
 (``flow/scripts/asu_gds_picture.py``).
 ``signoff.csv`` holds the main figures that ``signoff run --record`` wrote,
-the partition's from sign-off run S14 (the same as S9's and S11's) and
-the top's from S14 (run T21, T20d's layout), against which the check ``record`` compares every
+the partition's from sign-off run S15 (the same as S9's, S11's and S14's)
+and the top's from S15 (run T23, T22c's layout), against which the check ``record`` compares every
 later run.
 
 ``skew_measure.rst`` gives the flat check's two readings of clock skew

@@ -9,51 +9,50 @@ partitions (`asu_partition`, one per bank group) around a spine
 (`asu_spine`), with 24 two-port register-file macros, one clock of 1.0 GHz
 and full scan, in ASAP7.
 
-The block is not signed off. The closing `make signoff` run S14
-(`runs/s14_closing_run.rst`) rebuilt both levels from a fresh clone of
-commit 3cb3577 with an empty `build/`. Its partition (layout run P14, the
-layout of P12 to the byte) gives SIGNOFF PASS in its whole sign-off run,
-and `signoff run --release` on it passes too (SIGNOFF PASS, 29 passed):
-setup +14.5 ps and hold +7.3 ps at worst, no pin over the slew limit,
-register clock pins at most 49.96 ps at TT, IR drop 0.72% and a clean DRC
-deck. Its top (layout run T21, the layout of run T20d to the last
-routing iteration) gives SIGNOFF PASS too (29 passed; `signoff run
---release`: SIGNOFF PASS, 30 passed): setup +10.0 /
-+196.2 / +294.6 ps and hold +29.6 / +19.0 / +5.7 ps at SS / TT / FF in
-both modes, register clock pins at most 49.1 ps at TT, no pin over the
+The block is signed off. The closing `make signoff` run S15
+(`runs/s15_closing_run.rst`) rebuilt both levels from a fresh clone of
+main with an empty `build/`, on commit b448943 (the clone started on
+f24e5d6 and took b448943 27 minutes in, before any sign-off; no layout
+stage's input differs between the two). Its partition (layout run P15,
+the layout of P12 to the byte) gives SIGNOFF PASS (28 passed), and
+`signoff run --release` on it passes too (SIGNOFF PASS, 29 passed): setup
++14.5 ps and hold +7.3 ps at worst, no pin over the slew limit, register
+clock pins at most 49.96 ps at TT, IR drop 0.72% and a clean DRC deck.
+Its top (layout run T23, the layout of trial T22c to the byte) gives
+SIGNOFF PASS (29 passed; `signoff run --release`: SIGNOFF PASS, 30 passed): setup
++10.6 / +198.4 / +295.6 ps and hold +27.0 / +20.2 / +8.5 ps at SS / TT / FF in both modes,
+register clock pins at most 46.9 ps at TT, no pin over the
 slew limit, 0 router violations, lvs and the DRC deck clean, IR drop
-1.23%. The block is still not signed off, because the project's own flat
-timing of the assembled block (`check-flat`, T21 with P14) misses: setup
-by 3.7 ps at SS on one input budget path (`pkt_data[1]`), and the skew
-through the hierarchy, 107.3 ps (setup) and 164.7 ps (hold) at SS and
-118.0 ps (hold) at FF against 100 ps. Every other check of the run
-passes. The top's routing was stopped once by the kernel for want of
-memory and taken up again by a second make in the same clone (section 1
-of the record).
+1.23% (8.6 mV). Every project check passes, the flat timing of the assembled
+block (`check-flat`, T23 with P15) among them: setup +10.6 / +293.1 ps
+and hold +16.1 / +7.3 ps at SS / FF in `func`, every boundary path met,
+insertion delay 522.0 ps, skew through the hierarchy 76.6 ps (global) and
+96.4 / 96.6 ps over register pairs (setup / hold) at SS against 100 ps,
+tap spread 3.8 ps.
 
-After S14, commit 13b1639 changed the top's clock tree at the cause of
-the flat misses (`runs/t22_top_clock_balance.rst`): the spine's trees are
-padded to the partitions' late latency (they ran about 21 ps ahead of the
-partitions), a register that the tree builder hung on an upper tree level
-moves to a leaf, and early leaves are padded. In trial T22c (T20c's
-placement, routed on that flow) flat setup is met (+10.6 ps at SS,
-input budget paths +19.2 ps) and the arrival spread over every clock
-sink drops from 109.4 to 76.6 ps at SS. The flat check now reads skew
-in two ways (`runs/skew_measure.rst`): globally, as the spread of late
-arrivals over every register and macro clock pin, and locally, over every
-timed launch and capture pair of registers and macros with the
+Two commits after S14 bear on the flat check. Commit 13b1639 changed
+the top's clock tree at the cause of S14's flat misses
+(`runs/t22_top_clock_balance.rst`): the spine's trees are padded to the
+partitions' late latency (they ran about 21 ps ahead of the partitions),
+a register that the tree builder hung on an upper tree level moves to a
+leaf, and early leaves are padded. Commit b448943 changed how the flat
+check reads skew (`runs/skew_measure.rst`): globally, as the spread of
+late arrivals over every register and macro clock pin, and locally over
+every timed launch and capture pair of registers and macros with the
 reconvergence credit taken as the setup or hold check takes it. OpenSTA's
 own skew report, which the check read before, counts clock gates as
-captures and adds the credit to a hold pair's skew. On T22c the new
-readings are 76.6 ps (global), 96.4 ps (setup) and 96.6 ps (hold) at SS,
-and on S14's layout 109.4, 107.3 and 118.2 ps, so S14 misses either way. No `make signoff` has run on
-that flow. The open items are listed in `signoff/pending` and below.
+captures and adds the credit to a hold pair's skew. S14's layout misses
+all three of the new readings (109.4, 107.3 and 118.2 ps), and T23 misses
+the old one (103.2 ps setup, 150.4 ps hold at SS): the tree change brings
+the sinks within the limit, and the new reading no longer counts the
+gates and the credit against them. The open items are
+listed below; `signoff/pending` holds none.
 
-![Routed top, run T21 of the closing run S14, with the partitions of run P14](runs/top_layout.png)
+![Routed top, run T23 of the closing run S15, with the partitions of run P15](runs/top_layout.png)
 
-The routed top of run T21 (485.5 x 356.4 um), the closing run S14's, drawn
-from its final GDS with the partitions' own layout of run P14 (the
-command of `make top-gds-picture`, run on S14's build): standard cells light grey, the register-file macros
+The routed top of run T23 (485.5 x 356.4 um), the closing run S15's, drawn
+from its final GDS with the partitions' own layout of run P15 (the
+command of `make top-gds-picture`, run on S15's build): standard cells light grey, the register-file macros
 dark grey, M5 green, M6 purple and M7 orange; fill, taps, vias, M1 to M4
 and the supply straps are left out. The spine runs between the partition
 pairs with the merge whole in its strip, and the hub east of the east
@@ -74,45 +73,43 @@ to the spine through the east channel register to register.
 ## Targets
 
 The table gives every target of the requirements with its measured figure.
-The figures come from the closing run S14 (`runs/s14_closing_run.rst`,
-commit 3cb3577): the sign-off runs of the partition of layout run P14 and
-of the top of layout run T21, and the project's checks on their final
-layouts that the same `make signoff` ran. T21 is the layout of run T20d
-(sign-off S13) and P14 that of P12 (S9), so their figures equal those
-runs'. Where a row names T22c, the figure is the trial on the flow of
-commit 13b1639 (`runs/t22_top_clock_balance.rst`), not a closing run.
+The figures come from the closing run S15 (`runs/s15_closing_run.rst`,
+commit b448943): the sign-off runs of the partition of layout run P15 and
+of the top of layout run T23, and the project's checks on their final
+layouts that the same `make signoff` ran. P15 is the layout of P12 and
+T23 that of trial T22c, each to the byte.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S14 (P14) | met |
-| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S14 (P14) | met |
-| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup +10.0 / +196.2 / +294.6 ps, hold +29.6 / +19.0 / +5.7 ps, both modes | S14 (T21) | met |
-| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +399.3 / +127.1 ps, partition to spine +419.9 / +60.1 ps, `pt` paths +662.2 / +60.1 ps; whole design func SS -3.7 / +16.1 ps (one input budget path, `pkt_data[1]` to `u_spine/u_notch_pins/pkt_data_pin[1]`), FF +279.6 / +5.7 ps; shift mode: setup +3,694.5 ps, hold +16.1 ps at SS; +4,882.7 / +5.7 ps at FF. T22c: func SS +10.6 / +16.1 ps | `make flat-timing` on T21 with P14 (S14) | boundary met, design setup missed by 3.7 ps |
-| Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival (top 421.2 ps at SS, T21); sign-off `sdc` passes at both levels | `constraints/` | set |
+| Setup, partition, SS / TT / FF | WNS >= 0 | +14.5 / +279.2 / +418.1 ps | S15 (P15) | met |
+| Hold, partition, SS / TT / FF | WNS >= 0, 8 ps uncertainty | +15.2 / +12.4 / +7.3 ps | S15 (P15) | met |
+| Setup and hold, top, SS / TT / FF | WNS >= 0 | setup +10.6 / +198.4 / +295.6 ps, hold +27.0 / +20.2 / +8.5 ps, both modes | S15 (T23) | met |
+| Setup and hold across the boundary, flat (review R2) | WNS >= 0 | SS: spine to partition +395.8 / +150.3 ps, partition to spine +465.7 / +34.2 ps, `pt` paths +680.0 / +34.2 ps; whole design func +10.6 / +16.1 ps at SS, +293.1 / +7.3 ps at FF; shift +3,747.0 / +16.1 ps at SS, +4,900.5 / +7.3 ps at FF | `make flat-timing` on T23 with P15 (S15) | met |
+| Input delay, read data / packets and `res_ready` | 350 / 450 ps | in the SDC from the mean clock arrival (top 445.8 ps at SS, T23); sign-off `sdc` passes at both levels | `constraints/` | set |
 | Output delay, results and errors | 500 ps | as above | `constraints/` | set |
-| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S14, bench `+test=workload` | met |
-| Cells per partition | planned about 80,000 (corrected at the first synthesis), ceiling 160,000 | 79,463 synthesized, 84,907 placed and routed | S14 (P14) | met |
-| Cells of the spine | planned about 44,000 (corrected at the first synthesis), ceiling 88,000 | 56,957 routed (T21, `asu_cell_mix.tcl`); 43,720 synthesized on the RTL before the registered crossing (T12n) | S14 (T21), T12n | met |
-| Partition utilization | 52% | 51.8% routed (design area 13,459 um2) | S14 (P14) | met |
-| Channels between partitions | <= 10 um | 9.636 um (the top's floorplan script); `flow/check_floorplan.tcl` reports every floorplan target met on the T21 final | S14 | met |
-| SLVT share | <= 32% of cells | partition 17.7%, top 14.1%, design 17.2% | `flow/checks/asu_cell_mix.tcl` on P14 and T21 (S14) | met |
-| Hold buffers | < 10% of cell area | partition 4.7% (7,562 buffers), top 7.3% (6,210), design 5.1% (36,458) | `flow/checks/asu_cell_mix.tcl` on P14 and T21 (S14) | met |
-| Insertion delay | <= 590 ps | flat 503.0 ps at SS, 329.2 ps at FF; T22c 522.0 / 348.4 ps | `make flat-timing` on T21 with P14 (S14) | met |
-| Skew through the hierarchy | <= 100 ps | flat 107.3 ps setup, 164.7 ps hold at SS; 86.5 / 118.0 ps at FF; arrival spread over every register and macro clock pin 109.4 ps at SS. T22c: 103.2 / 150.4 ps at SS, 86.7 / 98.2 ps at FF, spread 76.6 ps (the measure's reading of clock gates and of the hold credit is open, see below) | `make flat-timing` on T21 with P14 (S14) | missed |
-| H-tree tap arrival spread | <= 15 ps | flat 2.9 ps at SS, 2.9 ps at FF | `make flat-timing` on T21 with P14 (S14) | met |
-| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps; top at most 49.1 ps | S14 | met |
-| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS; top 0 pins over the limits | S14 | met |
-| Static IR drop | <= 1% partition, 2% top | partition 0.72%; top 1.23% (8.6 mV) | S14 | met |
-| DRC, LVS, routing | clean | partition: routing 0 violations, lvs clean, DRC deck clean on its windows, stock-block rules not judged; top: 0 router violations after 8 iterations, lvs clean (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck), the DRC deck clean on 353 of 1,764 windows, 163,434 markers of 18 stock-block rules not judged | S14 | met |
-| Partition sign-off | every check | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 29 passed | S14 | met |
-| Top sign-off | every check | SIGNOFF PASS asu_top, 29 passed; `--release`: SIGNOFF PASS, 30 passed | S14 | met |
+| Throughput at hd 128 | <= 640 cycles a block | 638 (`bench_block_cycles`) | S15, bench `+test=workload` | met |
+| Cells per partition | planned about 80,000 (corrected at the first synthesis), ceiling 160,000 | 79,463 synthesized, 84,907 placed and routed | S15 (P15) | met |
+| Cells of the spine | planned about 44,000 (corrected at the first synthesis), ceiling 88,000 | 57,344 routed (T23, `asu_cell_mix.tcl`); 43,720 synthesized on the RTL before the registered crossing (T12n) | S15 (T23), T12n | met |
+| Partition utilization | 52% | 51.8% routed (design area 13,459 um2) | S15 (P15) | met |
+| Channels between partitions | <= 10 um | 9.636 um (the top's floorplan script); `flow/check_floorplan.tcl` reports every floorplan target met on the T23 final | S15 | met |
+| SLVT share | <= 32% of cells | partition 17.7%, top 14.0%, design 17.2% | `flow/checks/asu_cell_mix.tcl` on P15 and T23 (S15) | met |
+| Hold buffers | < 10% of cell area | partition 4.7% (7,562 buffers), top 7.3% (6,192), design 5.1% (36,440) | `flow/checks/asu_cell_mix.tcl` on P15 and T23 (S15) | met |
+| Insertion delay | <= 590 ps | flat 522.0 ps at SS, 348.4 ps at FF | `make flat-timing` on T23 with P15 (S15) | met |
+| Skew through the hierarchy | <= 100 ps | flat at SS: 76.6 ps global (late arrival spread over every register and macro clock pin), 96.4 ps setup and 96.6 ps hold over timed register pairs; at FF 80.5, 86.7 and 97.2 ps; the same in `shift` | `make flat-timing` on T23 with P15 (S15), reading of `runs/skew_measure.rst` | met |
+| H-tree tap arrival spread | <= 15 ps | flat 3.8 ps at SS, 3.6 ps at FF | `make flat-timing` on T23 with P15 (S15) | met |
+| Clock-pin slew at TT (sign-off, ASAP7) | <= 60 ps | partition 49.96 ps; top at most 46.9 ps | S15 | met |
+| Slew, capacitance, fanout | Liberty and SDC | partition 0 pins over, worst 311.5 ps at SS; top 0 pins over the limits | S15 | met |
+| Static IR drop | <= 1% partition, 2% top | partition 0.72%; top 1.23% (8.6 mV) | S15 | met |
+| DRC, LVS, routing | clean | partition: routing 0 violations, lvs clean, DRC deck clean on its windows, stock-block rules not judged; top: 0 router violations after 8 iterations, lvs clean (the GDS's metal and vias traced to the cells' pins; the kit has no LVS deck), the DRC deck clean on 353 of 1,764 windows, 163,666 markers of 18 stock-block rules not judged | S15 | met |
+| Partition sign-off | every check | SIGNOFF PASS, 28 passed; `--release`: SIGNOFF PASS, 29 passed | S15 | met |
+| Top sign-off | every check | SIGNOFF PASS asu_top, 29 passed; `--release`: SIGNOFF PASS, 30 passed | S15 | met |
 | Read data to the partition input register | <= 4 cycles | 3 register stages | `doc/specification.rst` 2.3 | met |
-| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0%; top 86.7% / 75.0% (the survivors worked through as equivalent in `tests/README.rst`) | S14 | met |
-| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions; top 100% / 100% after the listed exclusions | S14 | met |
-| Gate simulation | every run | 22 of 22 at the partition; 22 of 22 at the top | S14 | met |
-| RTL against the final netlist | proof or random runs | partition passes; top passes | S14 | met |
-| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, longest 1,381, pass; top: 40 chains, 52,419 scan flops, longest 1,383, shift simulation pass | `tests/scan/run_scan.sh` in S14 | met |
-| Four-state reset check | no unknown control output | pass | `make check-xcheck` in S14 | met |
+| Mutants, all modules / control | 85% / 70% | partition 96.7% / 90.0%; top 86.7% / 75.0% (the survivors worked through as equivalent in `tests/README.rst`) | S15 | met |
+| Coverage, lines / branches | 90% / 90% | partition 100% / 100% after the listed exclusions; top 100% / 100% after the listed exclusions | S15 | met |
+| Gate simulation | every run | 22 of 22 at the partition; 22 of 22 at the top | S15 | met |
+| RTL against the final netlist | proof or random runs | partition passes; top passes | S15 | met |
+| Scan shift, final netlists | every chain | partition 8 chains, 11,044 scan flops, longest 1,381, pass; top: 40 chains, 52,419 scan flops, longest 1,383, shift simulation pass | `tests/scan/run_scan.sh` in S15 | met |
+| Four-state reset check | no unknown control output | pass | `make check-xcheck` in S15 | met |
 
 ## Using the repository
 
@@ -156,11 +153,16 @@ budgets and views to the chip.
 `FLOW_CORES` = 8 threads and their detailed routing on `ROUTE_CORES` = 14;
 the partition's sign-off takes 4 jobs, the top's 12. Its sign-off runs
 take `--record` (`SIGNOFF_RECORD`), so that the run's figures are written
-to `runs/signoff.csv`. Its latest run, S14, is recorded with the time
-of each stage in `runs/s14_closing_run.rst`: from the start to the
-partition's SIGNOFF PASS took 2 h 16 min (detailed routing 41.6 minutes
-on 14 threads, sign-off 50 minutes), and the top's flow starts when the
-partition's routed views exist (1 h 30 min in).
+to `runs/signoff.csv`. Its latest run, S15, is recorded with the time
+of each stage in `runs/s15_closing_run.rst`: 236 minutes from the start
+to the last target, every target passed. The partition reached its
+routed views in 1 h 23 min (detailed routing 35.3 minutes on 14
+threads) and its SIGNOFF PASS 2 h 9 min after the start; the top's flow
+starts when the partition's routed views exist and reached GDS 1 h 46
+min later (detailed routing 49.4 minutes, 18.8 GB at its peak), and its
+sign-off took 47 minutes. The top's detailed routing needs about 19 GB
+and the partition's about 28 GB of the machine's memory, so that no
+other heavy run should share the machine with them.
 
 `.ci/run` starts `make ci-tests` beside `make ci-flow`, each as a parallel
 make. `ci-tests` runs `make test` and, at each level, one `signoff --only
@@ -179,35 +181,37 @@ minutes before these changes (run C5, `runs/c5_ci_duration.rst`), in
 unset, beside run T20's detailed routing and sign-off S12 ("ci: 2
 passed, 0 failed"), and in 17.1 minutes (1,023 s) on commit 13b1639,
 whose partition view script CI runs, in a fresh clone with HOME unset,
-beside the closing run S14's top routing ("ci: 2 passed, 0 failed").
+beside the closing run S14's top routing ("ci: 2 passed, 0 failed"),
+and in 14.4 minutes (864 s) on commit b448943 in a fresh clone with HOME
+unset, beside the closing run S15's sign-off of the partition ("ci: 2
+passed, 0 failed").
 
 ## Release
 
-Release 1.0 is commit 3cb3577 on main, whose closing `make signoff` run
-S14 (`runs/s14_closing_run.rst`) gave the figures of this README.
+Release 1.1 is commit b448943 on main, whose closing `make signoff` run
+S15 (`runs/s15_closing_run.rst`) gave the figures of this README, every
+target passed.
 
 - Signed off by the `signoff` command: `asu_partition`, SIGNOFF PASS (28
   passed) and `signoff run --release` SIGNOFF PASS (`SIGNOFF PASS
   asu_partition: 29 passed; not applicable: frozen, antenna, rebuilt,
-  levels, faults`); `asu_top`
-  with its four partitions, SIGNOFF PASS (29 passed) and `signoff run
-  --release` SIGNOFF PASS (`SIGNOFF PASS asu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults`, 49 minutes).
-- Not signed off: the block as a whole, because the project's flat timing
-  of the assembled block misses (`check-flat`, the one failed target of
-  S14): setup -3.7 ps at SS on `pkt_data[1]` into its notch pin register,
-  and skew through the hierarchy 107.3 ps (setup) and 164.7 ps (hold) at
-  SS and 118.0 ps (hold) at FF against 100 ps. Hold, the boundary paths,
-  insertion delay (503.0 ps) and the tap spread (2.9 ps) are met flat.
-- Open items with their figures: the two above (`signoff/pending`), and
-  the items below. The fix of the flat setup miss and a smaller arrival
-  spread are on main after the release (commit 13b1639, trial T22c), not
-  in it: a fresh clone of main builds another top than 1.0's, and its
-  figures come from no closing run yet.
+  levels, faults`, 61 minutes); `asu_top` with its four partitions,
+  SIGNOFF PASS (29 passed) and `signoff run --release` SIGNOFF PASS (`SIGNOFF PASS asu_top: 30
+  passed; not applicable: frozen, antenna, rebuilt, faults`, 43 minutes).
+- The project's checks pass on the same layouts: flat timing of the
+  assembled block in both modes at SS and FF (setup +10.6 ps and hold
+  +7.3 ps at worst; insertion delay 522.0 ps; skew 76.6 ps global and
+  96.6 ps over register pairs at worst; tap spread 3.8 ps), scan shift of
+  every chain, the four-state reset check, the cell mix and the final
+  floorplan.
 - Views: `make handoff` builds both levels' views in `build/handoff/`, and
-  S14's `handoff` target passed in 6 minutes; its pin tables equal the
+  S15's `handoff` target passed in 6 minutes; its pin tables equal the
   committed `doc/pins/` files.
-- From a fresh clone of commit 3cb3577, `make signoff` gives these
-  figures; `git checkout 3cb3577` before `make signoff` to rebuild 1.0.
+- From a fresh clone of commit b448943, `make signoff` gives these
+  figures; `git checkout b448943` before `make signoff` to rebuild 1.1.
+  Release 1.0 (commit 3cb3577, closing run S14) signed off both levels
+  but failed the flat check (setup -3.7 ps, skew over 100 ps); 1.1
+  replaces it.
 
 What `make handoff` builds in `build/handoff/`, one folder a level, from
 the final databases: GDS, LEF (the top's with its L as OVERLAP shapes),
@@ -217,41 +221,20 @@ and, at the top, the H-tree script (`flow/scripts/asu_top_htree.tcl`).
 
 ## Open items
 
-- The flat skew through the hierarchy: the closing run S14's flat timing (T21 with
-  P14) read 107.3 ps (setup) and 164.7 ps (hold) at SS and 86.5 and
-  118.0 ps at FF against 100 ps with OpenSTA's `report_clock_skew`, and
-  109.4, 107.3 and 118.2 ps at SS (global, setup, hold) in the check's
-  present reading (`runs/skew_measure.rst`). The global spread runs from
-  393.6 ps at `u_spine/partition_rd_data[794]`, a register that the tree
-  builder hung on the second level of its tree, to 503.0 ps at a
-  partition macro. On the flow of commit 13b1639 (trial T22c with P12,
-  `runs/t22_top_clock_balance.rst`) the present reading gives 76.6, 96.4
-  and 96.6 ps at SS and 80.5, 86.7 and 97.2 ps at FF: within the limit,
-  with under 4 ps to spare, from no closing run yet.
-- The flat setup miss: S14's flat timing misses setup by 3.7 ps
-  at SS on one input budget path (`pkt_data[1]` to
-  `u_spine/u_notch_pins/pkt_data_pin[1]`), where the top's own sign-off
-  of the same layout meets it. The port budgets count from the
-  register nearest the mean clock arrival; flat, the mean takes in the
-  partitions' registers, which came about 21 ps after the spine's, and
-  that input path carries three hold buffers (399 ps of its 435 ps at
-  SS), all three put in by the tree stage's hold repair before routing,
-  while its hold slack at FF reads +77.9 ps on the final layout. On the flow of
-  13b1639 the spine is padded to the partitions' late latency and T22c
-  meets flat setup (+10.6 ps; input budget paths +19.2 ps); no closing
-  run has used that flow.
-- S14's `make signoff` did not end in one make: at 23:27, 3 h in, the
-  kernel stopped the top's detailed routing for want of memory (17.0 GB
-  resident, beside the trial runs T22, the partition's release
-  run and a CI run, 47 GB in all), and the remaining targets were made by
-  a second make in the same clone from 23:37 (`runs/s14_closing_run.rst`,
-  section 1). The partition reached its SIGNOFF PASS 2 h 16 min after the
-  start (detailed routing 41.6 minutes on 14 threads, sign-off 50
-  minutes); the top's flow starts when the partition's routed views exist
-  (1 h 30 min in) and reached GDS in 1 h 10 min of flow after the second
-  make's start (global routing 7.9 minutes, detailed routing 49.3
-  minutes). A closing run needs the top's routing to have about 17 GB of
-  the machine to itself.
+- The skew readings have little margin: 96.4 ps (setup) and 96.6 ps
+  (hold) over register pairs at SS and 97.2 ps (hold) at FF against 100
+  ps. The worst pairs run between `u_spine/u_result_output` and
+  `u_spine/u_notch_pins` with no reconvergence credit (CRPR 0.0 ps), so
+  that the 5% OCV of both whole clock paths counts; why the timer finds
+  no common pin on these paths was not traced.
+- The hand-off's standalone `func` SDC gives +9.1 ps of setup at SS on
+  T23 in the hand-off's own timing session, where sign-off with the
+  project SDC gives +10.6 ps (hold +27.0 ps in both); the difference is
+  not traced. On S14's T21 the two agreed (+10.0 ps).
+- The flat skew reading rests on OpenSTA's `clk_skew` debug lines, whose
+  form the check's reader parses; a change of that form fails the check
+  (every line must be read, and the timer's own worst pair must come out
+  of them), and the reader has its own test in `make test`.
 - On the way to T20d, run T20c's route stage stopped because two nets
   that the H-tree script routes itself, `htree_arm_south` and
   `tap_clk_u_partition2`, lost their wires in the incremental global
