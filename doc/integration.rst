@@ -392,7 +392,8 @@ Skew through the hierarchy  76.6 ps global, 96.4 ps setup and 96.6 ps
                             hold over register pairs at SS, 97.2 ps hold
                             at FF, against 100 ps; the worst pairs join
                             the spine's result registers to its notch pin
-                            registers, with no reconvergence credit
+                            registers, whose clock paths part at the
+                            ``clk`` port's net (no reconvergence credit)
 Standalone SDC              The ``func`` SDC of the hand-off gives +9.1 ps
                             of setup and +27.0 ps of hold at SS on T23 in
                             the hand-off's own timing session, against

@@ -83,8 +83,11 @@ Verdict                 pass               pass               miss (3 readings)
 T22c's worst local pairs at SS run from ``u_spine/u_result_output`` to
 ``u_spine/u_notch_pins`` (``res_data[5]``: 521.7 ps launch, 425.3 ps
 capture; ``res_data[92]`` for hold), with a CRPR of 0.0 ps, so that the
-OCV of both whole clock paths counts; why the timer finds no common pin
-there was not traced. S14's hold pair is ``u_spine/
+OCV of both whole clock paths counts. The hub's feed buffer
+(``htree_hub_feed``) hangs on the ``clk`` port's net beside the H-tree
+root, so that the two clock paths share no cell (traced on T23, the
+closing run S15's top, with ``report_checks -format
+full_clock_expanded``). S14's hold pair is ``u_spine/
 partition_rd_data[794]`` to ``u_partition3/rd_data_q[26]`` (342.5 ps to
 484.0 ps, 23.3 ps CRPR), the register that run T22 moved off the second
 level of ``u_partition3``'s launch tree. S14 is the bad input: all three

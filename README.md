@@ -182,9 +182,10 @@ unset, beside run T20's detailed routing and sign-off S12 ("ci: 2
 passed, 0 failed"), and in 17.1 minutes (1,023 s) on commit 13b1639,
 whose partition view script CI runs, in a fresh clone with HOME unset,
 beside the closing run S14's top routing ("ci: 2 passed, 0 failed"),
-and in 14.4 minutes (864 s) on commit b448943 in a fresh clone with HOME
-unset, beside the closing run S15's sign-off of the partition ("ci: 2
-passed, 0 failed").
+in 14.4 minutes (864 s) on commit b448943 in a fresh clone with HOME
+unset, beside the closing run S15's sign-off of the partition, and in
+12.0 minutes (719 s) on commit c8b1467, with `signoff/pending` empty,
+beside one flat timing session ("ci: 2 passed, 0 failed" both times).
 
 ## Release
 
@@ -225,8 +226,11 @@ and, at the top, the H-tree script (`flow/scripts/asu_top_htree.tcl`).
   (hold) over register pairs at SS and 97.2 ps (hold) at FF against 100
   ps. The worst pairs run between `u_spine/u_result_output` and
   `u_spine/u_notch_pins` with no reconvergence credit (CRPR 0.0 ps), so
-  that the 5% OCV of both whole clock paths counts; why the timer finds
-  no common pin on these paths was not traced.
+  that the 5% OCV of both whole clock paths counts: the hub's feed buffer
+  (`htree_hub_feed`) hangs on the `clk` port's net beside the H-tree
+  root, so the two clock paths share no cell (traced on T23 with
+  `report_checks -format full_clock_expanded`; the SDC's driver at `clk`
+  reads 79.3 ps late and 69.7 ps early and is not credited).
 - The hand-off's standalone `func` SDC gives +9.1 ps of setup at SS on
   T23 in the hand-off's own timing session, where sign-off with the
   project SDC gives +10.6 ps (hold +27.0 ps in both); the difference is
