@@ -52,7 +52,10 @@ it. Bench runs are named by their ``+test`` plusarg (``tb/asu_tb.sv``).
      - high
      - A rule-breaking beat of an open request is consumed as zero data in
        the expected position, the counters advance, and the request
-       completes with ``res_error``. Only stray beats are dropped.
+       completes with ``res_error``. A beat is dropped only if it is stray,
+       or if it is a value beat that finds the value beat buffer full,
+       which only a sender that again and again sends beats in value
+       positions faster than the value spacing can cause.
      - ``errors``
    * - R4
      - Beats of a request from before a reset entered the same slot when it

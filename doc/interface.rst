@@ -86,8 +86,9 @@ a BF16 zero of the same sign. Element *i* of a row lies in bits
 
 A request is one header packet followed by hd/8 query packets. Packets are
 transferred on ``pkt`` at every rising edge at which ``pkt_valid`` and
-``pkt_ready`` are both high. ``pkt_first`` is high for a header and low for a
-query packet. The header fields are listed below.
+``pkt_ready`` are both high, and the cycle of a transfer is the cycle in which
+both are high. ``pkt_first`` must be high on a header and low on a query
+packet. The header fields are listed below.
 
 =========  =====  ==========================================================
 Bits       Field  Meaning
@@ -120,13 +121,16 @@ The packet rules are:
   transferred.
 - When the parser expects a header, it discards packets with ``pkt_first``
   low. After a reset it expects a header. When it expects a query packet,
-  ``pkt_first`` is not examined and the packet is taken as query data.
+  it takes the packet as query data whatever its ``pkt_first``, but a query
+  packet with ``pkt_first`` high can lower ``pkt_ready`` as a header for the
+  slot in its bits [10:8] would.
 - A header that names a busy slot waits at the head of the packet queue
   until the slot is free. Later packets wait behind it, and ``pkt_ready``
   is low from the fourth cycle after the header's transfer for as long as
-  the header waits. A slot is busy from the cycle in which its header is
-  transferred to the third cycle before the one in which its last result
-  row is on ``res``, both included. A header for the slot that is
+  the header waits. It rises again in the fourth cycle after the slot is
+  free, if the queue has room. A slot is busy from the cycle in which its
+  header is transferred to the third cycle before the one in which its last
+  result row is on ``res``, both included. A header for the slot that is
   transferred later does not wait.
 - Every transferred packet that does not wait behind such a header is
   processed within 11 cycles of its transfer, which means that its command
@@ -176,7 +180,8 @@ outcome of each case is given.
 
 - **Stray beat.** A beat whose slot has no open request in the partition,
   or whose generation differs from the open request's, is dropped. It counts
-  nowhere and raises error kind *stray*.
+  nowhere and raises error kind *stray* alone, even when it breaks a spacing
+  rule.
 - **Early beat.** A beat of an open request that arrives before the
   request's query is complete in the partition is consumed as zero data and
   raises kind *early*.
@@ -203,10 +208,13 @@ The checks take these readings:
 - A request's slot closes in the partition at the request's last beat, so
   a later beat with its slot and generation is stray.
 - The value beat buffer holds every beat of legal traffic with two entries to
-  spare. A value beat that finds it full, which only a sender that keeps
-  breaking the pacing rule can cause, is dropped without being counted and
-  raises kind *pacing*. The request then misses a beat and can't complete,
-  and the next reset clears it.
+  spare, and a beat in a value position takes an entry whatever its ``kind``
+  bit. A value beat that finds it full, which only a sender that again and
+  again sends beats in value positions faster than the value spacing can
+  cause, is dropped without being counted and raises kind *pacing*. The bank
+  group's stream then falls one beat out of step for each dropped beat, and
+  each block in progress takes the first beats of the next one. So the last
+  request that the bank group serves can't complete until the next reset.
 - A partition opens a slot when its setup command arrives, within 8 cycles
   of the header's processing. Reports for that slot count from then.
 
@@ -219,8 +227,11 @@ is reported once for each slot between two openings of that slot, so a
 flood of stray beats for a slot gives one report. Reports of several
 partitions for the same slot in the same cycle are merged into one report
 with the kinds ORed. Reports for different slots wait in a four-entry queue,
-and a report that finds the queue full is lost and sets the overflow report,
-which is sent when the queue has room.
+which takes the reports of one cycle in partition order, after a pending
+overflow report, and sends one a cycle. An entry frees its place in the
+cycle in which it is sent. A report that finds no place is lost and sets the
+overflow report, which is sent when the queue has room. The kinds of a lost
+report count as reported for its slot.
 
 6 Results
 =========
@@ -238,6 +249,10 @@ and every cycle with ``res_valid`` high transfers one row. Rows of one
 request are returned in order and never interleave with another request's
 rows. Requests are returned in the order in which their last partition
 finished. When several finish in the same cycle, the lower slot goes first.
+A partition finishes after the request's last beat, delayed by that beat's
+wait in the value beat buffer, which the ports don't show. Requests whose
+last beats reach the pins within 64 cycles of each other may therefore
+return in either order.
 
 7 Reset
 =======

@@ -100,8 +100,11 @@ value rows of the same keys, hd/32 beats a row. At the fastest legal pacing
 a key beat comes every 2 cycles and a value beat every 32 / ``VALUE_LANES``
 cycles, so a block at hd = 128 and four lanes takes 63 x 2 + 2 + 63 x 8 + 2
 = 634 cycles from its first beat to the next block's first beat. Beats
-can't be refused, so the sender's pacing sets the throughput, and the block
-must keep up with it and return each request before the slots run out.
+can't be refused, so the sender's pacing sets the throughput, and the
+partitions keep up with every legal pacing. The spine returns one request
+at a time (section 2.4). At eight lanes, requests of one block at hd = 64
+come faster than the spine returns them, so the slots run out and headers
+wait.
 
 2.3 Partition pipeline
 ----------------------
@@ -160,8 +163,12 @@ m_p and l_p and then hd/2 words of two FP32 elements. Each stream enters a
 four-entry buffer in the spine. The merge takes a beat only when all four
 buffers hold one, forms the merge factors once, then combines one element a
 cycle, rounds to BF16 and packs eight elements into each row. A request at
-hd = 128 returns 16 rows in about 130 cycles. The merge sits whole in the
-spine strip, so none of its stages crosses the east channel.
+hd = 128 returns 16 rows in about 130 cycles. The spine drains one request
+at a time, from its drain command until its last row is on ``res``. With
+``res_ready`` held high, requests that finished together return one every
+257 cycles at hd = 64 and one every 321 cycles at hd = 128, at four lanes
+and at eight. The merge sits whole in the spine strip, so none of its
+stages crosses the east channel.
 
 A row is written into a four-row queue element by element and is popped
 when the captured ``res_ready`` allows. The slot is released when the last
@@ -197,12 +204,14 @@ only while the queue count, the captured transfer and the launch values of
 cycles *k*, *k* - 1 and *k* - 2 add to at most 5, which leaves room in the
 six-entry queue for every transfer still in flight. A streaming sender keeps
 one packet in the queue, so the sum is 5 and ``pkt_ready`` stays high at
-full rate. The pop is left out of the sum, which keeps the queue off the
-``pkt_ready`` path at the cost of two entries. The parser's copy of the
-``pkt_ready`` that the sender saw is the launch register delayed by three
-cycles and cleared by the spine's reset, which equals the hub's pin register
-delayed by two in every cycle. An assertion in the parser checks that no
-packet enters a full queue.
+full rate, except that each drain command can lower it for one cycle. The
+drain command takes the command stage ahead of the head packet, so the
+queue can hold two packets in that cycle. The pop is left out of the sum,
+which keeps the queue off the ``pkt_ready`` path at the cost of two
+entries. The parser's copy of the ``pkt_ready`` that the sender saw is the
+launch register delayed by three cycles and cleared by the spine's reset,
+which equals the hub's pin register delayed by two in every cycle. An
+assertion in the parser checks that no packet enters a full queue.
 
 An error report from a partition's output register reaches the ``err`` pins
 6 edges after it was loaded: the spine's capture register, the merge of one
